@@ -1,0 +1,524 @@
+Dockage-WTO specification
+=========================
+
+Dockage-WTO is a 120-voice wavetable oscillator with a four-stage decimator.
+One oscillator lane computes one voice per ``core_clk`` cycle at 100 MHz.
+Every voice is added into one of ``NUM_BUSES`` mix buses at 768 kHz, and each
+bus is decimated to 48 kHz and streamed to the TDM serializer on ``aud_clk``.
+Software configures the block over a 32-bit AHB-Lite slave on ``hclk``.
+The block is one flat level, ``dockage_wto``, on IHP SG13G2, closed at the
+slow aged corner for a 15-year Grade 1 mission profile.
+
+The ports and registers are specified in the interface description
+(*Dockage-WTO interface*). This document gives the behaviour behind them,
+the arithmetic exactly enough to build a bit-exact model, and the physical
+plan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Sizes
+-----
+
+========================  ==========================================
+item                      value
+========================  ==========================================
+voices                    120, numbered 0 to 119
+mix buses                 ``NUM_BUSES``, 6 to 10 (see *Planned size*)
+core clock                100 MHz (10 ns)
+lane rate                 16 x 48 kHz = 768 kHz per voice
+tick                      128 ``core_clk`` cycles: 120 voice slots, 8 access slots
+frame                     16 ticks = 2,048 cycles, one output sample per bus
+cycles available          2,083.3 per 48 kHz period
+table sets                2, each of 16 frames of 256 samples
+table sample              19-bit two's complement
+output sample             24-bit two's complement
+========================  ==========================================
+
+Frames, ticks and slots
+-----------------------
+
+A frame is computed in answer to a frame request from the audio side.
+While a frame runs, the sequencer counts 16 ticks of 128 slots. Slot ``s``
+of a tick (0 to 119) enters voice ``s`` into the lane. Slots 120 to 127 carry
+no voice. They leave an 8-cycle bubble in the lane in which the mix buses
+dump, and the memory windows of the access engine fall into them (see
+*Memory access windows*). A tick marker travels down the lane with voice 119,
+so each dump holds exactly the 120 contributions of one tick.
+
+Between frames the lane is idle and clock-gated. A frame starts when all of
+the following hold: a request is queued, ``CTRL.STOP`` is 0, the clear that
+follows core reset is done, and the output buffer half that the frame's result will use is free (see
+*Frame requests and the output stream*). Frames whose requests are queued in
+time run back to back, so each takes exactly 2,048 cycles.
+
+The lane
+--------
+
+Pipeline
+~~~~~~~~
+
+The lane is a pipeline of 19 stages. Cycle ``k`` of voice ``v`` is tick cycle
+``v + k``. The edge at the end of cycle ``k`` is called E(v, k).
+
+=========  ==================================================================
+cycle      work
+=========  ==================================================================
+0          address ``{active_page[v], v}`` to both parameter SRAMs and ``v``
+           to phase port A, sampled by the macros at E(v, 0)
+1          SRAM access, read data captured beside the macros at E(v, 1)
+2          phase update, wrap and hard sync (below), registered at E(v, 2)
+3          phase written on port B and wrap flag of ``v`` loaded, both at E(v, 3);
+           bend segment select
+4 to 5     bend multiply
+6          sample index, frame pair, table addresses, sampled at E(v, 6)
+7          table SRAM access, both words captured at E(v, 7)
+8 to 10    set select, SEC-DED syndrome and correction, pair select
+11 to 16   two interpolation multiplies, crossfade multiply, gain multiply
+17 to 18   sample and bus index sent to the mix buses, one-cycle accumulate
+=========  ==================================================================
+
+The edges E(v, 0), E(v, 3) and E(v, 6) are fixed, because the memory access
+windows and the hard-sync outcome follow from them. The split of cycles 8 to
+18 may move with placed timing, without changing any result.
+
+Phase accumulator and hard sync
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each voice has a 24-bit phase ``p`` in the phase SRAM, cleared after core
+reset. In every tick of a running frame, in cycle 2, a committed voice
+computes::
+
+    {carry, sum} = p + increment                     (25 bits)
+    sync         = sync_enable and wrap_flag[master]
+    p_next       = sync ? 0 : sum
+    wrap         = sync ? 0 : carry
+
+``p_next`` is written back and is also the phase from which the voice's
+sample of this tick is computed. ``wrap`` is loaded into bit ``v`` of the
+120-bit wrap-flag register at E(v, 3). ``wrap_flag[master]`` is read in the
+voice's own cycle 2. A ``master`` field of 120 to 127 reads a flag of 0.
+
+A voice that is not committed since core reset (see *Parameter pages*)
+writes its phase back unchanged, loads a wrap flag of 0 and ignores its sync
+setting.
+
+Because the master's flag is loaded at E(m, 3) and the slave reads it in
+cycle s + 2, the outcome depends only on the slot distance ``d = s - m``
+within a tick:
+
+================  ===========================================================
+distance d        flag that the slave reads
+================  ===========================================================
+d >= 2            the master's wrap from the same tick
+d <= 1            the master's wrap from the previous tick that ran, which may
+                  lie in the previous frame; 0 if no tick has run since reset
+================  ===========================================================
+
+The requirement of a wrap reaching a slave four slots later is met with two
+slots to spare. A voice may name itself as master (d = 0), in which case it
+restarts one tick after it wraps.
+
+Phase-distortion bend
+~~~~~~~~~~~~~~~~~~~~~
+
+The bend maps ``x = p_next[23:8]`` with the knee ``K``, ``slope0`` and
+``slope1`` (all 16-bit unsigned, slopes in units of 1/4096)::
+
+    x <  K:   b = ((x * slope0) >> 12)                    mod 2^16
+    x >= K:   b = (32768 + (((x - K) * slope1) >> 12))    mod 2^16
+
+With ``K = 32768`` and both slopes 4096 the bend is the identity.
+
+Table addressing and interpolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample index is ``i = b[15:8]`` and the fraction ``fr = b[7:0]``. The
+pair ``(x[i], x[i+1])`` lies in table word ``k = i >> 1``: it is samples 0
+and 1 of the word for even ``i``, samples 1 and 2 for odd ``i``.
+
+The 12-bit frame position has 4 integer and 8 fraction bits. The frame pair
+``(f, f+1)`` and the 9-bit crossfade weight ``w`` are::
+
+    position[11:8] == 15:   f = 14,              w = 256
+    otherwise:              f = position[11:8],  w = position[7:0]
+
+Frame ``g`` of set ``t`` lies in table SRAM ``{t, g[0]}`` (even or odd bank)
+at address ``{g[3:1], k}``. The voice reads the even frame of its pair from
+the even bank and the odd frame from the odd bank in the same cycle.
+
+Each frame of the pair is interpolated, then the two are crossfaded. ``>>>``
+is an arithmetic shift right, which rounds toward minus infinity::
+
+    a = x_f[i]   + (((x_f[i+1]   - x_f[i])   * fr) >>> 8)
+    c = x_f1[i]  + (((x_f1[i+1]  - x_f1[i])  * fr) >>> 8)
+    y = a + (((c - a) * w) >>> 8)
+
+``a``, ``c`` and ``y`` stay within 19 bits. With ``w = 256`` the result is
+exactly ``c``.
+
+Gain and bus
+~~~~~~~~~~~~
+
+The gain is 16-bit unsigned with 15 fraction bits, and the contribution is
+the 20-bit value::
+
+    g = (y * gain) >>> 15
+
+The contribution goes to mix bus ``bus``. A ``bus`` of ``NUM_BUSES`` or more
+adds nothing. A voice contributes 0 in a tick in which it is not committed,
+its set's ``TABLE_VALID`` bit is 0 when its parameters are captured, or
+either of its table words has a double-bit error. A voice that contributes
+0 for the first two reasons reads no table and counts no error.
+
+Parameters
+----------
+
+Each voice has 128 bits of parameters, written as four 32-bit words. Word
+0 and 1 are held in the low parameter SRAM, word 2 and 3 in the high one,
+each at address ``{page, voice}``. Reserved bits are stored as written and
+have no effect.
+
+====  =======  ==================  ==============================================
+word  bits     field               meaning
+====  =======  ==================  ==============================================
+0     23:0     ``increment``       phase step per tick
+0     27:24    ``bus``             mix bus index
+0     28       ``set``             table set
+0     29       ``sync_enable``     hard sync from ``master``
+0     31:30    reserved
+1     15:0     ``gain``            unsigned, 15 fraction bits
+1     27:16    ``position``        frame position, 4.8 unsigned
+1     31:28    reserved
+2     15:0     ``knee``            bend knee ``K``
+2     31:16    ``slope0``          bend slope below the knee, 4.12 unsigned
+3     15:0     ``slope1``          bend slope above the knee, 4.12 unsigned
+3     22:16    ``master``          voice whose wrap resets this one
+3     31:23    reserved
+====  =======  ==================  ==============================================
+
+Parameter pages
+~~~~~~~~~~~~~~~
+
+Parameters are double-buffered per voice. Flip-flops hold three bits for
+each voice: ``active_page``, ``pending`` and ``committed``, all 0 after core
+reset. The lane reads a voice from its active page.
+
+A write to word ``w`` of voice ``v`` is handled by the access engine:
+
+* ``pending[v] = 0`` and ``committed[v] = 1``: both parameter SRAMs are read
+  at ``{active_page[v], v}`` in one access cycle, word ``w`` is replaced, and
+  all 128 bits are written to ``{not active_page[v], v}`` in another. Then
+  ``pending[v] = 1``.
+* ``pending[v] = 0`` and ``committed[v] = 0``: the 128 bits written to the
+  inactive page are zeros with word ``w`` merged. Then ``pending[v] = 1``.
+* ``pending[v] = 1``: the SRAM that holds word ``w`` is read at the inactive
+  page, the word is merged and written back.
+
+Any subset of a voice's words can therefore change, and every write
+completes by itself. A write to ``COMMIT`` flips every pending voice at the
+next tick boundary, or at once while the lane is idle::
+
+    active_page[v] ^= pending[v];  committed[v] |= pending[v];  pending[v] = 0
+
+The flip is made between the parameter reads of voice 119 of one tick and
+voice 0 of the next, so every voice of the following tick reads its new
+page, and changes to several voices take effect in the same tick. Configuration accesses that follow a commit wait
+until its flip. A commit with no voice pending has no effect. A voice that
+is not committed since reset is silent (see *The lane*).
+
+A read of word ``w`` of voice ``v`` returns the value that the voice will
+play after the next commit: the inactive page if ``pending[v]``, else the
+active page if ``committed[v]``, else 0.
+
+Wavetables
+----------
+
+Table word format
+~~~~~~~~~~~~~~~~~
+
+Word ``k`` (0 to 127) of a frame holds samples ``2k``, ``2k+1`` and
+``2k+2`` (modulo 256) as 19-bit values, so any adjacent pair is one word and
+word 127 ends with sample 0. The remaining 7 bits hold a (64,57) extended
+Hamming code.
+
+=======  ==========================================
+bits     content
+=======  ==========================================
+18:0     sample ``2k`` (data bits 0 to 18)
+37:19    sample ``2k+1`` (data bits 19 to 37)
+56:38    sample ``2k+2`` (data bits 38 to 56)
+62:57    check bits ``c0`` to ``c5``
+63       overall parity ``p``
+=======  ==========================================
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The 57 data bits ``d0`` to ``d56`` are placed in ascending order at the
+Hamming positions 1 to 63 that are not powers of two (3, 5, 6, 7, 9, ...,
+63). Check bit ``cj`` is the XOR of the data bits whose position has bit
+``j`` set. ``p`` is the XOR of bits 0 to 62 of the word, so a good word has
+even parity over all 64 bits.
+
+On a read the syndrome ``S`` (6 bits) is the stored check bits XOR those
+recomputed from the data read, and ``P`` is the XOR of all 64 bits.
+
+=====  =======  ===============================================================
+P      S        outcome
+=====  =======  ===============================================================
+0      0        no error
+1      any      single error: if ``S`` is a data position, that data bit is
+                inverted; otherwise the error lies in a check bit or ``p``
+                and the data is used as read
+0      not 0    double error
+=====  =======  ===============================================================
+
+Each table word read by the lane is checked. A single error is corrected
+and counted in ``SEC_COUNT``. A double error is counted in ``DED_COUNT``,
+its location is recorded in ``DED_ADDRESS``, and the voice contributes 0 in
+that tick. The even word is checked ahead of the odd word, so when both
+words of one voice have double errors the odd word's location is recorded.
+Both counters saturate at 65,535. Table reads by the access engine are raw
+and are not checked.
+
+Table sets
+~~~~~~~~~~
+
+``TABLE_VALID`` has one bit per set, cleared by core reset and set by
+software once the set is loaded. Core reset can be asserted while a table
+SRAM is being accessed, and the macro may then lose stored words, so the
+tables are not assumed to survive a core reset. Voices of a set whose bit is
+0 are silent and read nothing.
+
+Mix buses
+---------
+
+There are ``NUM_BUSES`` 27-bit accumulators. Each voice's contribution is
+added to its bus in one cycle, since consecutive voices often share a bus.
+When the tick marker of voice 119 accumulates, every bus's sum, including
+that contribution, is moved to its dump register and the accumulator
+restarts from 0 for the next tick. The decimator's input for bus ``n`` in a
+tick is the 24-bit value ``dump[n] >>> 3``.
+
+Decimator
+---------
+
+.. The decimator section is completed with the halfband design.
+
+Frame requests and the output stream
+------------------------------------
+
+``aud_req`` is a one-cycle pulse on ``aud_clk``. Every request is either
+accepted or refused in the audio domain at once. Requests are numbered from
+0 in the order in which they are accepted since the later of the last core
+reset and the last audio reset. The audio side keeps ``outstanding``, the
+number of accepted requests whose own frame has not yet been handed over to
+the output buffer:
+
+* A request is accepted when both domains are out of reset, as seen in the
+  audio domain, and ``outstanding`` is 2 or less. An accepted request is
+  forwarded to the core, which queues it. Up to three requests can wait in
+  the core.
+* Any other request is refused and gives no answer. A request refused while
+  ``outstanding`` is 3 is an overrun, and is counted in ``OVERRUN_COUNT``.
+  One refused because a domain is in reset is not counted.
+
+Request ``r`` starts frame ``r``, whose result is written into half
+``r mod 2`` of the two-frame output buffer. The answer to request ``r`` is
+the content of half ``r mod 2`` once frame ``r - 2`` is in it, so each
+request is answered with the frame computed two requests earlier. Requests
+0 and 1 are answered with frames of zeros. An answer is ``NUM_BUSES``
+samples on ``aud_data`` with ``aud_chan`` counting from 0 up, one per
+``aud_valid`` and ``aud_ready`` handshake. Answers leave in request order.
+
+A frame starts only when its half is free, that is, when the answer that
+read the half's previous content has been sent completely. A frame therefore
+never overwrites a half that the serializer has not read, and the decimator
+never stalls. With ``aud_ready`` held low, requests are refused once three
+are outstanding, and the lane waits.
+
+The last decimator stage of a frame finishes after the frame's final tick.
+The work left over runs during the next frame, or while the lane is idle.
+
+Memories
+--------
+
+================  ================================  ==============================
+instance          macro                             contents
+================  ================================  ==============================
+``u_table_e0``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 0, even frames
+``u_table_e1``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 1, even frames
+``u_table_o0``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 0, odd frames
+``u_table_o1``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 1, odd frames
+``u_param_lo``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   words 0 and 1 of each voice
+``u_param_hi``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   words 2 and 3 of each voice
+``u_phase``       ``RM_IHPSG13_2P_256x32_c2_bm_bist``   phase, read on A, written on B
+``u_delay``       ``RM_IHPSG13_1P_1024x32_c2_bm_bist``  decimator delay lines
+================  ================================  ==============================
+
+The instance names are those of the SRAM wrappers in the top module; each
+wrapper holds one macro named ``u_macro``. Every write is a whole word, so
+the bit masks are tied to all ones. ``A_DLY`` and ``B_DLY`` are tied to 1.
+The BIST ports are tied off, and the memory test path is the access engine.
+
+Every macro input comes from a register, through at most a two-input
+multiplexer that selects the lane or the access engine. Every read port is
+captured by a register beside the macro's pins, with no logic in between.
+
+Memory access windows
+~~~~~~~~~~~~~~~~~~~~~
+
+The access engine serves configuration accesses in the cycles that the lane
+leaves free. While a frame runs, these are the edges at the end of the tick
+cycles below. While the lane is idle, every edge is free.
+
+==================  =========================  ===========================
+memory              lane edges in a tick       access window
+==================  =========================  ===========================
+parameter SRAMs     end of cycles 0 to 119     end of cycles 120 to 127
+phase, ports A, B   A: 0 to 119, B: 3 to 122   end of cycles 123 to 127, both ports
+table SRAMs         end of cycles 6 to 125     end of cycles 126, 127 and 0 to 5
+delay-line SRAM     decimator schedule         any edge the decimator leaves free
+==================  =========================  ===========================
+
+The phase window is the five edges at which neither lane port is used, so
+an access never meets a phase update in flight: a write to voice ``v`` is
+seen by its next update, and a read returns the phase after the voice's
+last update.
+
+The access engine handles one access at a time in the order received. Each
+SRAM request that it makes waits for the next free edge of that memory, so
+an access in progress when a frame starts goes on in the frame's windows and
+the frame never waits for it. Reads and writes of the
+delay-line SRAM are allowed at any time, but their content is only
+meaningful while the decimator is idle, for example with ``CTRL.STOP`` set
+and no frame left in progress.
+
+Clear after core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+On leaving core reset, the access engine writes zeros into all 256 words of
+the phase SRAM and all 1,024 words of the delay-line SRAM, 1,024 cycles in
+all. No frame starts and no configuration access is served until the clear
+is done. Accesses that arrive meanwhile wait in the write FIFO, and a read
+waits with ``hreadyout`` low.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+==============  ========  ==========  ===========================================
+clock           period    shift       contents
+==============  ========  ==========  ===========================================
+``core_clk``    10 ns     40 ns       sequencer, lane, mix buses, decimator,
+                                      access engine, output buffer write side
+``hclk``        20 ns     40 ns       AHB slave
+``aud_clk``     81.38 ns  40 ns       request capture and output stream
+==============  ========  ==========  ===========================================
+
+The three clocks are asynchronous to each other. Every domain has clock
+gates (``wto_icg``, the kit's ``sg13g2_slgcp_1``). The lane and the
+decimator are gated while idle, and register banks by their write enables.
+``scan_en`` opens every gate.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset pin (``core_rst_n``, ``hresetn``,
+``aud_rst_n``). It is asserted asynchronously and released through a
+two-flop reset synchronizer of its own domain.
+
+Every crossing has an end in each of its two domains. An end is reset
+asynchronously by its own domain's reset. It also watches the other
+domain's raw reset pin through a two-flop synchronizer, and while that
+indicator is asserted it clears itself synchronously and blocks its outputs.
+Every pointer, toggle and handover of a crossing passes three flip-flop
+stages, one more than the reset indicator, so a change that the other
+domain's reset causes is always blocked before it is seen. The domains not
+in reset therefore keep running without any asynchronous change to their
+live logic.
+
+============================  =================================================
+reset asserted alone          effect in the domains that stay out of reset
+============================  =================================================
+``core_rst_n``                The AHB slave ends a waiting read with ERROR and
+                              answers every later transfer to a core resource
+                              with ERROR until the core is out of reset. The
+                              audio side drops ``aud_valid``, refuses every
+                              request without counting it, and restarts the
+                              request numbering. Everything in the core,
+                              pages, registers, counters and queued requests
+                              included, is cleared, and the tables are no
+                              longer valid.
+``hresetn``                   Entries not yet taken from the write FIFO are
+                              discarded, and a read in flight completes in
+                              the core with its data dropped. The core's
+                              configuration state is kept.
+``aud_rst_n``                 The core drops its queued requests, finishes the
+                              frame in the lane and the decimator's work
+                              without handing any result over, and resets the
+                              output buffer to two frames of zeros. Request
+                              numbering restarts.
+============================  =================================================
+
+An AHB write that completes before the core reset is seen in the hclk
+domain, at most three hclk cycles after assertion, is discarded with the
+rest of the core's state. A sample transferred in the three aud_clk cycles
+before the audio side sees a core reset is a correct sample of a finished
+frame, because the output buffer's storage is not reset.
+
+Each reset must be held for its minimum length, long enough for every clock
+that sees it to assert its indicator and clear its end.
+
+==============  ===========  ==============================================
+reset           minimum      set by
+==============  ===========  ==============================================
+``core_rst_n``  400 ns       4 aud_clk cycles (325.5 ns) plus margin
+``hresetn``     100 ns       4 hclk cycles (80 ns) plus margin
+``aud_rst_n``   400 ns       4 aud_clk cycles (325.5 ns) plus margin
+==============  ===========  ==============================================
+
+In ``test_mode`` every reset synchronizer and every reset indicator is
+bypassed by its own domain's reset pin, which the tester holds inactive
+during shift, so no reset comes from a scan flip-flop.
+
+Crossings
+~~~~~~~~~
+
+==================================  ===========================================
+crossing                            scheme
+==================================  ===========================================
+AHB writes to the core              four-entry asynchronous FIFO, Gray pointers
+AHB reads of core resources         toggle request with held address, data
+                                    returned with a toggle acknowledge
+audio request to the core           toggle, one per accepted request
+overrun event to the core           toggle, one per overrun
+frame handover to the audio side    toggle per half, data held in the half
+half release to the core            toggle per half
+reset indicators                    two-flop synchronizers of the raw pins
+==================================  ===========================================
+
+A read waits until every earlier write has been done by the access engine.
+No multicycle or false path inside one clock is used. Crossings are bounded
+by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains stay within one clock domain
+and hold at most about 600 flip-flops: eight chains in ``core_clk``, one in
+``hclk`` and one in ``aud_clk``, on ``scan_in[9:0]`` and ``scan_out[9:0]``.
+Clock gates are opened by ``scan_en``. In shift mode every clock runs at
+25 MHz, with ``scan_en`` and ``test_mode`` held at 1. No chain ends on a
+synchronizer's first stage, and the SRAMs are not in the chains.
+
+Planned size
+------------
+
+The planned size is about 30,000 logic cells of the synthesized netlist,
+macros, buffers and ties excluded. ``NUM_BUSES`` is fixed from the first
+synthesis, within 6 to 10, as the value that comes nearest to that size.
