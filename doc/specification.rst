@@ -305,7 +305,203 @@ tick is the 24-bit value ``dump[n] >>> 3``.
 Decimator
 ---------
 
-.. The decimator section is completed with the halfband design.
+Each bus is decimated from 768 kHz to 48 kHz by four halfband stages, each
+of which halves the rate. One multiply-accumulate engine computes every
+stage of every bus, and the delay lines are held in the delay-line SRAM.
+The stages are derived by ``model/halfband_design.py``, which also generates
+the coefficient ROM ``wto_halfband_rom`` and the coefficient file of the
+reference model, and exits with an error if a bound below is missed.
+
+Halfband stages
+~~~~~~~~~~~~~~~
+
+A halfband of length 4K-1 has a center tap of 1/2 and K distinct outer taps
+``c_1`` to ``c_K``, where ``c_k`` sits at the odd distance 2k-1 on both
+sides of the center. Every other tap is zero. Its zero-phase response is
+antisymmetric about a quarter of the input rate ``fs``, H(fs/2 - f) =
+1 - H(f), so the stopband ripple equals the passband ripple.
+
+When a stage halves the rate, the band from fs/2 - 20 kHz to fs/2 folds onto
+0 to 20 kHz, and it must be rejected by at least 70 dB. That is a ripple of
+3.2e-4, which also limits each stage's passband deviation to 0.003 dB, so
+the bound of 0.1 dB on the cascade's passband follows from the rejection
+bound. The length of a stage is therefore set by its transition band, from
+20 kHz to fs/2 - 20 kHz. Each stage is the minimax (Remez) halfband for its
+band edges, with its taps rounded to 18 bits and then adjusted by single
+steps of one LSB while that improves the rejection. K is the smallest value
+for which the quantized stage meets 70 dB.
+
+=====  ==========  =============  ==  ======  =========  ==========  ============
+stage  input rate  stopband from  K   length  rejection  with K - 1  passband dev.
+=====  ==========  =============  ==  ======  =========  ==========  ============
+1      768 kHz     364 kHz        2   7       94.7 dB    49.5 dB     0.0002 dB
+2      384 kHz     172 kHz        2   7       71.0 dB    37.3 dB     0.0025 dB
+3      192 kHz     76 kHz         4   15      85.0 dB    66.3 dB     0.0005 dB
+4      96 kHz      28 kHz         13  51      73.8 dB    69.2 dB     0.0018 dB
+=====  ==========  =============  ==  ======  =========  ==========  ============
+
+All figures are for the quantized coefficients. Up to 20 kHz the cascade
+deviates from 0 dB by at most 0.005 dB, and every input frequency that lands
+in 0 to 20 kHz at the output is attenuated by at least 74.1 dB.
+
+Coefficients
+~~~~~~~~~~~~
+
+Coefficients are 18-bit two's complement with 17 fraction bits. The center
+tap is 65,536 in every stage.
+
+=====  ===================================================================
+stage  outer taps ``c_1`` to ``c_K``
+=====  ===================================================================
+1      36946, -4179
+2      37191, -4441
+3      39782, -8962, 2290, -344
+4      41537, -13362, 7462, -4780, 3206, -2170, 1451, -945, 590, -348,
+       190, -92, 40
+=====  ===================================================================
+
+Arithmetic
+~~~~~~~~~~
+
+Every stage input and output is a 24-bit two's complement sample. Stage 1
+takes ``dump[n] >>> 3``, stage s + 1 takes the outputs of stage s, and the
+outputs of stage 4 are the results. A sample is stored sign-extended in a
+32-bit delay word (bits 31:24 copy bit 23), and only bits 23:0 are read.
+
+The inputs ``x`` of a stage are numbered from 0 since core reset, and
+``x[n]`` for n < 0 is 0 because the delay lines are cleared after reset.
+Output m is computed once input 2m + 1 is there::
+
+    acc  = sum over j = 0 .. 4K-2 of  h[j] * x[2m + 1 - j]
+    y[m] = saturate((acc + 2^16) >>> 17)
+
+with ``h[2K-1] = 65536`` and ``h[2K-1 - (2k-1)] = h[2K-1 + (2k-1)] = c_k``.
+Every product of a 24-bit sample and an 18-bit coefficient is exact, and the
+42-bit signed accumulator holds every partial sum of any input, since the
+largest sum of ``|h[j]|`` is 217,882 (stage 4). The shift rounds ties
+upward. ``saturate`` limits the value to -2^23 to 2^23 - 1.
+
+Ticks are numbered from 0 since core reset, and stage 1 input n is the dump
+of tick n. A frame of 16 ticks therefore gives 8, 4, 2 and 1 outputs of the
+four stages, and the result of frame f (counted from 0 since core reset) for
+a bus is output f of its stage 4.
+
+Delay lines
+~~~~~~~~~~~
+
+The delay lines are polyphase. The inputs of a stage alternate between its
+even branch (even n) and its odd branch (odd n). Output m reads the 2K
+odd-branch inputs ``x[2m+1]``, ``x[2m-1]`` down to ``x[2m+3-4K]`` and the
+one even-branch input ``x[2m+2-2K]``, so the odd branch holds 2K words and
+the even branch K. Each branch is a circular buffer in which input n goes to
+slot ``(n div 2) mod depth``. The stage 1 branches have three more words
+each, which lets stage 1 inputs run up to six ticks ahead of the reads that
+use them.
+
+Bus ``b`` owns the 69 words from address ``69 b``, and slot ``s`` of a
+branch is at ``69 b + offset + s``. Words from ``69 NUM_BUSES`` to 1,023 are
+not used.
+
+=====  ==========  =========  ===========  ==========
+stage  odd offset  odd words  even offset  even words
+=====  ==========  =========  ===========  ==========
+1      0           7          7            5
+2      12          4          16           2
+3      18          8          26           4
+4      30          26         56           13
+=====  ==========  =========  ===========  ==========
+
+Schedule
+~~~~~~~~
+
+The decimator loads at most one request into the delay-line SRAM per cycle.
+In order of priority it is one of:
+
+1. a result write, which stores a stage 1 to 3 output in the next stage's
+   delay line;
+2. an input write, which stores one bus's stage 1 input from the dump
+   registers, from bus 0 up, starting in the cycle after the dump;
+3. an engine read.
+
+The access engine uses the cycles in which the decimator loads no request.
+
+The engine takes the ticks in order and starts a tick's work once all of
+its input writes are done. After tick t of a frame (0 to 15) it computes the
+stage 1 outputs if t is odd, then the stage 2 outputs if t mod 4 = 3, the
+stage 3 outputs if t mod 8 = 7 and the stage 4 outputs if t = 15. Within a
+stage it takes bus 0 first. An output takes 2K + 1 reads in consecutive free
+cycles: the odd branch from the newest input to the oldest, then the even
+branch. A tick with no outputs takes one cycle of the engine, and so does
+the start of a tick's reads.
+
+Per frame and bus the decimator makes 30 writes (16, 8, 4 and 2 stage
+inputs) and 8 x 5 + 4 x 5 + 2 x 9 + 1 x 27 = 105 reads, 135 accesses in all.
+
+=========  ===========  =====  ===========  =====  =======  ============  ===========
+NUM_BUSES  port cycles  limit  delay words  limit  ticks    result_last,  result_last,
+           per frame                               waiting  back to back  after idle
+=========  ===========  =====  ===========  =====  =======  ============  ===========
+6          810          1,900  414          1,024  3        320           308
+7          945          1,900  483          1,024  3        372           358
+8          1,080        1,900  552          1,024  4        432           408
+9          1,215        1,900  621          1,024  4        485           458
+10         1,350        1,900  690          1,024  5        548           508
+=========  ===========  =====  ===========  =====  =======  ============  ===========
+
+The two right-hand columns give the edges from the loading of a frame's
+tick 15 dump to the loading of its ``result_last``, with frames back to back
+and for a frame that follows an idle decimator. "Ticks waiting" is the most
+ticks whose input is written and whose outputs are not all issued. The work
+of a tick's dump therefore spreads over up to five ticks, and the stage 1
+reads run at most two ticks behind the newest dump, within the six ticks
+that stage 1 allows. A dump's input writes are done within NUM_BUSES + 2
+cycles of the dump, long before the dump registers change 128 cycles later,
+so the input of a tick is never lost.
+
+Every read finds exactly the input that the formula names, whatever the
+timing, so the results are a function of the sequence of dumps alone. Gaps
+between frames, ``CTRL.STOP`` and accesses of the access engine change when
+results appear, never their values. Back-to-back frames are the densest
+sequence of dumps, so the figures in the table are the worst case.
+
+Multiply-accumulate pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine has one multiplier, pipelined over two stages. Edges are counted
+from the one at which a read request is loaded.
+
+====  ===============================================================
+edge  step
+====  ===============================================================
+0     read request loaded into the request registers
+1     SRAM access
+2     read data captured beside the macro, coefficient loaded from
+      ``wto_halfband_rom``
+3     four partial products, of sample bits 11:0 or 23:12 and
+      coefficient bits 8:0 or 17:9
+4     their sum, the exact 42-bit product
+5     accumulator, loaded with the product by the first read of an
+      output
+6     rounded and saturated output
+7     write request of a stage 1 to 3 output
+====  ===============================================================
+
+Results
+~~~~~~~
+
+The stage 4 outputs of a frame are sent to the output buffer as
+``NUM_BUSES`` results in bus order, one frame at a time, on ``result_valid``
+with ``result_bus`` and ``result_data``. ``result_last`` marks bus
+``NUM_BUSES - 1``. It is loaded at most 548 edges after the frame's tick 15
+dump at ``NUM_BUSES`` 10 (table above), which is before the dump of tick 4
+of the following frame. The mix buses capture the lane's sample and bus
+index at E(v, 17) and accumulate at E(v, 18), so the tick 15 dump is loaded
+at E(119, 18) of the frame's last tick.
+
+The decimator's clock is gated off while it has no work. It runs from the
+cycle of a dump until the last request, product and result of that work
+have left the pipeline, and ``STATUS.DECIMATOR_ACTIVE`` shows the same
+condition.
 
 Frame requests and the output stream
 ------------------------------------
@@ -345,18 +541,18 @@ The work left over runs during the next frame, or while the lane is idle.
 Memories
 --------
 
-================  ================================  ==============================
-instance          macro                             contents
-================  ================================  ==============================
-``u_table_e0``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 0, even frames
-``u_table_e1``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 1, even frames
-``u_table_o0``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 0, odd frames
-``u_table_o1``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  set 1, odd frames
-``u_param_lo``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   words 0 and 1 of each voice
-``u_param_hi``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   words 2 and 3 of each voice
-``u_phase``       ``RM_IHPSG13_2P_256x32_c2_bm_bist``   phase, read on A, written on B
-``u_delay``       ``RM_IHPSG13_1P_1024x32_c2_bm_bist``  decimator delay lines
-================  ================================  ==============================
+================  =====================================  ==============================
+instance          macro                                  contents
+================  =====================================  ==============================
+``u_table_e0``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``   set 0, even frames
+``u_table_e1``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``   set 1, even frames
+``u_table_o0``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``   set 0, odd frames
+``u_table_o1``    ``RM_IHPSG13_1P_1024x64_c2_bm_bist``   set 1, odd frames
+``u_param_lo``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``    words 0 and 1 of each voice
+``u_param_hi``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``    words 2 and 3 of each voice
+``u_phase``       ``RM_IHPSG13_2P_256x32_c2_bm_bist``    phase, read on A, written on B
+``u_delay``       ``RM_IHPSG13_1P_1024x32_c2_bm_bist``   decimator delay lines
+================  =====================================  ==============================
 
 The instance names are those of the SRAM wrappers in the top module; each
 wrapper holds one macro named ``u_macro``. Every write is a whole word, so
