@@ -58,15 +58,23 @@ with no wait state while the FIFO has room. A read of a core resource waits
 until every earlier write has been done, then until its data has returned,
 with ``hreadyout`` low.
 
+The slave is released from reset by its own two-flop synchronizer, so the
+fabric starts its first transfer no earlier than the third rising edge of
+``hclk`` after ``hresetn`` is released. A read of a core resource that is
+waiting when the core enters reset ends with ERROR, unless its data was
+already on its way back, in which case it ends OKAY with that data. Writes
+to read-only core registers get ERROR while the core is in reset, like every
+other core resource.
+
 Registers
 ---------
 
 Offsets are byte addresses within the slave. The fabric-side registers are
 read in the hclk domain and never wait.
 
-==========  ==================  ======  ========  ===================================
-offset      register            access  reset     content
-==========  ==================  ======  ========  ===================================
+==========  ==================  ======  ===========  ===================================
+offset      register            access  reset        content
+==========  ==================  ======  ===========  ===================================
 0x0000      ``ID``              RO      0x5754_4F01  block identifier
 0x0004      ``FABRIC_STATUS``   RO      see below    hclk-side status
 0x0010      ``CTRL``            RW      0            bit 0 ``STOP``
@@ -87,21 +95,23 @@ offset      register            access  reset     content
 0x3000      ``DELAY``           RW      none         delay-line SRAM, ``0x3000 + 4 a``
 0x4000      ``PARAM_RAW``       RW      none         parameter SRAMs, ``0x4000 + 16 a + 4 w``
 0x8000      ``TABLE_RAW``       RO      none         table SRAMs, ``0x8000 + 8 n + 4 h``
-==========  ==================  ======  ========  ===================================
+==========  ==================  ======  ===========  ===================================
 
 Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 ``VOICE`` with ``v`` above 119 and ``PHASE`` beyond ``a`` = 255.
 
 ``FABRIC_STATUS``
    Bit 0 ``CORE_RESET`` is 1 while the core is in reset as seen in the hclk
-   domain. Bits 3:1 hold the number of entries in the write FIFO (0 to 4).
+   domain. Bits 3:1 hold the number of entries in the write FIFO (0 to 4),
+   and read 0 while ``CORE_RESET`` is 1.
 
 ``CTRL``
    Bit 0 ``STOP``: while 1, no new frame starts. A frame in progress
    finishes, and accepted requests stay queued. Other bits read 0.
 
 ``STATUS``
-   Bit 0 ``FRAME_ACTIVE``: the lane is running a frame. Bit 1
+   Bit 0 ``FRAME_ACTIVE``: the lane is running a frame or still has a voice
+   in its pipeline. Bit 1
    ``DECIMATOR_ACTIVE``: the decimator has work left. Bit 2
    ``COMMIT_WAITING``: a commit waits for its tick boundary. Bits 4:3
    ``QUEUED``: requests queued in the core (0 to 3).
@@ -143,8 +153,9 @@ Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 
 ``PHASE``
    Word ``a`` (0 to 255) of the phase SRAM. Writes go through port B and
-   reads through port A, in the phase window. Bits 23:0 hold the phase, and
-   bits 31:24 are stored as written.
+   reads through port A, in the phase window. Bits 23:0 hold the phase.
+   Bits 31:24 are stored as written, and every phase update of a voice
+   writes them as 0.
 
 ``DELAY``
    Word ``a`` (0 to 1023) of the delay-line SRAM, served in a cycle that the
@@ -164,28 +175,35 @@ Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 Where requests meet
 -------------------
 
-=============================================  ===============================================
-requests                                       outcome
-=============================================  ===============================================
-AHB write and a later AHB read of any address  the read returns the written value, since reads
-                                               wait for earlier writes
-two AHB writes                                 done in order
-``VOICE`` write and ``COMMIT``                 in order; accesses after a commit wait for its flip
-``VOICE`` write while the lane reads the voice the lane reads the active page, the write goes to the
-                                               inactive page, so the order is free
-``PHASE`` write and the lane's update of the   the write is done in the phase window, so the
-same voice                                     voice's next update starts from the written value
-``PHASE`` read of a voice being updated        returns the phase after the voice's last update
-``TABLE_WRITE`` while voices read that word    done in the table window; voices whose table
-                                               address is sampled after it read the new word
-``DELAY`` access and the decimator             served in a free cycle; the result is meaningful
-                                               only while the decimator is idle
-counter write and a count in the same cycle    the counter is cleared and that count is lost
-``COMMIT`` and a tick boundary                 flips at the first boundary after the commit is
-                                               taken from the FIFO; which tick that is depends on
-                                               the crossing, so the order is free
-``aud_req`` and the handover of a frame        a request is judged on the count seen in its
-                                               cycle; a handover seen in the same cycle counts
-``aud_req`` in the cycle after a reset ends    refused while the audio side still sees a domain
-                                               in reset, else accepted
-=============================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - AHB write and a later AHB read of any address
+     - the read returns the written value, since reads wait for earlier writes
+   * - two AHB writes
+     - done in order
+   * - ``VOICE`` write and ``COMMIT``
+     - in order; accesses after a commit wait for its flip
+   * - ``VOICE`` write while the lane reads the voice
+     - the lane reads the active page, the write goes to the inactive page, so the order is free
+   * - ``PHASE`` write and the lane's update of the
+     - the write is done in the phase window, so the
+   * - same voice
+     - voice's next update starts from the written value
+   * - ``PHASE`` read of a voice being updated
+     - returns the phase after the voice's last update
+   * - ``TABLE_WRITE`` while voices read that word
+     - done in the table window; voices whose table address is sampled after it read the new word
+   * - ``DELAY`` access and the decimator
+     - served in a free cycle; the result is meaningful only while the decimator is idle
+   * - counter write and a count in the same cycle
+     - the counter is cleared and that count is lost
+   * - ``COMMIT`` and a tick boundary
+     - flips at the first boundary after the commit is taken from the FIFO; which tick that is depends on the crossing, so the order is free
+   * - ``aud_req`` and the handover of a frame
+     - a request is judged on the count seen in its cycle; a handover seen in the same cycle counts
+   * - ``aud_req`` in the cycle after a reset ends
+     - refused while the audio side still sees a domain in reset, else accepted

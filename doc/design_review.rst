@@ -1,0 +1,224 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan and requirements
+alone. Each finding below was worked through on a concrete case. The table
+gives the failing case, its severity, the fix that the specification now
+carries, and the bench run or flow run that covers it. Bench runs are named
+by their plusargs (*Dockage-WTO verification*).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``hresetn`` alone clears the FIFO's Gray write pointer in one step
+       while the core end runs, so the core can see a non-empty FIFO and
+       replay a stale write or commit. ``aud_rst_n`` alone with the request
+       toggle at 1 makes a false request. A read in flight across
+       ``hresetn`` returns old data to the first read after reset.
+     - serious
+     - Each crossing end is cleared by its own reset and, synchronously, by
+       an indicator of the other domain's reset that arrives one stage
+       ahead of any pointer or toggle (S1 below replaced the first,
+       asynchronous form of this fix).
+     - bench ``test=reset_ahb``, ``test=reset_aud``, ``test=reset_sweep``
+   * - R2
+     - The audio copy of ``core_rst_n`` arrives up to 244 ns late, so a
+       request accepted in that window streams a frame during reset. An AHB
+       write in the first 60 ns gets OKAY into a cleared FIFO. A waiting
+       read is lost and the slave returns stale data or waits forever.
+     - serious
+     - A waiting read ends with ERROR, later core transfers get ERROR, the
+       audio side drops ``aud_valid`` and refuses requests while the core is
+       in reset. The output buffer's storage has no reset, so a sample sent
+       in the indicator's latency is a correct one.
+     - bench ``test=reset_core``
+   * - R3
+     - In shift, cross-domain reset copies are scan flip-flops, so a 0
+       shifted through one clears another domain's toggles and breaks its
+       chain.
+     - serious
+     - In ``test_mode`` every reset synchronizer and indicator is bypassed
+       by its own domain's reset pin.
+     - scan shift simulation of the routed netlist (first full pass)
+   * - R4
+     - Update A of voice 5, a commit, then update B: B lands in the same
+       inactive page before the flip and A never plays. A single-word
+       update cannot complete alone. Merging with the inactive page revives
+       fields from two commits back.
+     - serious
+     - Copy on first write with the new word merged, read-modify-write
+       while pending, accesses after a commit wait for the flip, zeros for
+       a never-committed voice.
+     - bench ``test=pages``
+   * - R5
+     - With no frames requested there are no access slots, so the FIFO
+       fills, ``hreadyout`` stays low and commits never take effect.
+     - serious
+     - While the lane is idle every edge is free and a commit flips at
+       once. Frames never wait for the access engine.
+     - bench ``test=idle_config``
+   * - R6
+     - Phase windows per port overlap the lane's read-modify-write of the
+       phase.
+     - moderate
+     - One window on both ports, the five edges at which neither lane port
+       is used. The plan said six; the stage split gives five.
+     - bench ``test=windows``
+   * - R7
+     - Requests at cycles 0, 100 and 200 of a frame: the third overruns and
+       is never computed, but it is answered, so every later answer is
+       stale or stalls.
+     - moderate
+     - Acceptance is decided in the audio domain from the outstanding
+       count; only accepted requests are forwarded and answered.
+     - bench ``test=requests``
+   * - R8
+     - After power-up the delay lines are random, so ``aud_data`` is
+       unknown for about 20 frames, and uncommitted voices fill the error
+       counters.
+     - moderate
+     - Phase and delay lines are cleared after core reset; uncommitted
+       voices read nothing.
+     - four-state reset simulation; every bench run starts from random
+       SRAM contents
+   * - R9
+     - Position 15.5 pairs frame 15 with frame 0, and an 8-bit weight never
+       reaches frame 15 alone.
+     - minor
+     - Positions of 15.0 and above use the pair (14, 15) with a weight of
+       exactly 256.
+     - bench ``test=edges``
+   * - R10
+     - The plan put the same-tick sync at four slots, but the pipeline gives
+       it from two.
+     - minor
+     - The specification states the outcome for every distance.
+     - bench ``test=sync``
+   * - R11
+     - The phase clear after core reset wipes a configuration write made
+       100 ns after release.
+     - minor
+     - No access is served until the clear is done.
+     - bench ``test=reset_core``
+   * - R12
+     - The core is sized from synthesis but utilization is measured on the
+       final layout, so hold cells, clock buffers and repeaters push 52% to
+       about 55%.
+     - moderate
+     - Trial outline from the netlist after scan replacement, fixed once at
+       RTL freeze from the routed cell area of the first full pass.
+     - floorplan check in CI; utilization on the final layout
+   * - R13
+     - The plan budgeted 0.85 ns of macro input hold, but data and mask
+       pins need 1.05 ns slow and 0.41 ns fast.
+     - moderate
+     - Hold is budgeted per pin class from the Liberty files.
+     - placed and routed hold at both corners
+   * - R14
+     - ``aud_rst_n`` was on the east edge, but every reset belongs on the
+       west.
+     - minor
+     - ``aud_rst_n`` is on the west edge.
+     - pin-side check in CI
+   * - R15
+     - A 4.0 by 1.0 mm core with a ring outside it gives a 3.9:1 die.
+     - minor
+     - The die is exactly 4:1 and the core is derived from it.
+     - outline check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An asynchronous clear of a crossing's far end by the other domain's
+       reset lands inside the setup window of live flip-flops, so a domain
+       that is not in reset can capture half a change or lock up, and
+       ``aud_valid`` drops at any point of ``aud_clk``.
+     - serious
+     - The far end is cleared synchronously by a two-stage indicator of the
+       other reset, and every crossing signal has three stages, so the
+       block comes first. Minimum reset lengths cover the indicators.
+     - bench ``test=reset_sweep``; crossing structure in sign-off
+   * - S2
+     - The outstanding count protects neither the output buffer nor the
+       core's queue: with ``aud_ready`` low a finished frame overwrites an
+       unread half, and with fast answers a fifth request is accepted while
+       two frames still wait in the core.
+     - serious
+     - A request is outstanding until its own frame is handed over; at
+       most three are accepted. A frame starts only when its half has been
+       read out, so no half is overwritten and the decimator never stalls.
+     - bench ``test=requests``
+   * - S3
+     - Uncommitted voices advance their phase and raise wraps from random
+       parameters, so voices committed together start at unrelated phases
+       and random masters reset committed slaves.
+     - moderate
+     - An uncommitted voice writes its phase back unchanged, loads a wrap
+       flag of 0 and ignores sync.
+     - bench ``test=pages`` and ``test=sync``
+   * - S4
+     - An audio-only reset during a frame leaves one extra frame in the
+       buffer, so every later answer is a frame late.
+     - moderate
+     - On an audio reset the core drops its queued requests and discards
+       the results of frames started before it; the buffer restarts with
+       two frames of zeros.
+     - bench ``test=reset_aud``
+   * - S5
+     - A core reset asserted during a table access can damage stored words,
+       yet the tables were taken as kept.
+     - moderate
+     - ``TABLE_VALID`` per set, cleared by core reset; voices of an invalid
+       set read nothing and are silent.
+     - bench ``test=reset_core`` and ``test=edges``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With at most two requests outstanding, request ``r`` can only be
+       accepted once frame ``r - 2`` has been handed over. That happens
+       after the decimator's tail during frame ``r - 1``, so back-to-back
+       frames would need the request queued before the tail ends, and the
+       lane idles for the tail otherwise.
+     - moderate
+     - Up to three requests are accepted, so request ``r`` can wait in the
+       core while frames ``r - 2`` and ``r - 1`` finish.
+     - bench ``test=workload`` (``frame_cycles``)
+   * - D2
+     - A commit that flips at the edge ending tick cycle 127 meets the page
+       lookup of voice 0, which is made one cycle ahead of its SRAM read.
+     - minor
+     - The flip is made in a cycle with no voice issued, so every voice of
+       the next tick reads its new page.
+     - bench ``test=pages``
