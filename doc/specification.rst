@@ -530,13 +530,33 @@ samples on ``aud_data`` with ``aud_chan`` counting from 0 up, one per
 ``aud_valid`` and ``aud_ready`` handshake. Answers leave in request order.
 
 A frame starts only when its half is free, that is, when the answer that
-read the half's previous content has been sent completely. A frame therefore
+read the half's previous content has been sent completely and no frame that
+writes the half is still in the lane or the decimator. A frame therefore
 never overwrites a half that the serializer has not read, and the decimator
 never stalls. With ``aud_ready`` held low, requests are refused once three
 are outstanding, and the lane waits.
 
 The last decimator stage of a frame finishes after the frame's final tick.
 The work left over runs during the next frame, or while the lane is idle.
+
+The latencies below were measured in simulation. Each synchronizer can add
+one cycle of its destination clock.
+
+================================================  ===============================================
+event                                             effect
+================================================  ===============================================
+``aud_req`` sampled at an aud_clk edge            judged at that edge; queued in the core at the
+                                                  5th core_clk edge after it
+frame start in cycle F                            voice ``v`` of tick ``t`` issued in cycle
+                                                  F + 8 + 128 t + v; next start at F + 2,048
+                                                  at the earliest
+last handshake of an answer                       the half is free at the 4th core_clk edge after it
+a frame's last result written at a core edge      ``aud_valid`` of a waiting answer rises at the
+                                                  5th aud_clk edge after it
+``core_rst_n`` asserted                           ``aud_valid`` falls at the 3rd aud_clk edge
+``aud_rst_n`` asserted                            ``aud_valid`` falls at once
+between two answers                               ``aud_valid`` is low for one aud_clk cycle
+================================================  ===============================================
 
 Memories
 --------
