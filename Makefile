@@ -1,0 +1,65 @@
+include flow/config.mk
+
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all cases synth signoff ci clean FORCE
+
+all: cases synth
+
+# a stage's stamp holds a hash of its input files and settings and is rewritten
+# only when that hash changes, so that a stage reruns on a change of content and
+# not on a newer date: $(call stamp,STAMP,FILES,SETTINGS)
+stamp = mkdir -p $(dir $1) && { printf '%s\n' $3; sha256sum $2; } | sha256sum > $1.new && \
+        if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+# testbench cases from the reference model
+CASE_INPUTS = $(wildcard model/*.py model/*.json)
+
+build/cases/inputs.hash: FORCE
+	@$(call stamp,$@,$(CASE_INPUTS),NUM_BUSES=$(NUM_BUSES))
+
+build/cases/made: build/cases/inputs.hash
+	$(PYTHON) model/make_cases.py --buses $(NUM_BUSES) --output tests/cases
+	touch $@
+
+cases: build/cases/made
+
+# synthesis
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/synth.tcl flow/unbuffer.v
+
+$(SYNTH_DIR)/inputs.hash: FORCE
+	@$(call stamp,$@,$(SYNTH_INPUTS),NUM_BUSES=$(NUM_BUSES) ABC_DELAY_PS=$(ABC_DELAY_PS) PDK_ROOT=$(PDK_ROOT) "$$(yosys -V)")
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
+	SYNTH_DIR=$(SYNTH_DIR) NUM_BUSES=$(NUM_BUSES) ABC_DELAY_PS=$(ABC_DELAY_PS) RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp \
+	  yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+
+synth: $(SYNTH_NETLIST)
+
+# placement, clock tree, routing and hand-off views
+-include flow/physical.mk
+
+signoff: all
+	signoff run signoff/$(DESIGN).toml
+
+# the test command: the bench, the flow through global placement, early
+# sign-off on the placed database, and the floorplan and scan check
+CI_STEPS = "signoff run signoff/$(DESIGN).toml --only lock,design,bench" \
+           "$(MAKE) place" \
+           "signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB)" \
+           "$(MAKE) check-floorplan"
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: running $$step"; \
+	  if $$step; then passed=$$((passed + 1)); echo "ci: passed $$step"; \
+	  else failed=$$((failed + 1)); echo "ci: FAILED $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build
+
+FORCE:
