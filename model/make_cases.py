@@ -1,0 +1,540 @@
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wto_model as wto
+
+OPERATION_END = 0
+OPERATION_WRITE = 1
+OPERATION_READ = 2
+OPERATION_REQUEST = 3
+OPERATION_EXPECT = 4
+OPERATION_IDLE = 5
+OPERATION_BUSES = 6
+
+FULL_SCALE = (1 << 18) - 1
+MINUS_FULL_SCALE = -(1 << 18)
+IDENTITY_BEND = dict(knee=32768, slope0=4096, slope1=4096)
+
+# a tick's bus input reaches the output's largest taps about 13 frames later
+FLUSH_FRAMES = 16
+
+
+class Random:
+    # xorshift32, so that the cases do not depend on the Python version
+
+    def __init__(self, seed):
+        self.state = seed & 0xFFFFFFFF or 1
+
+    def next(self):
+        x = self.state
+        x ^= (x << 13) & 0xFFFFFFFF
+        x ^= x >> 17
+        x ^= (x << 5) & 0xFFFFFFFF
+        self.state = x
+        return x
+
+    def below(self, limit):
+        return self.next() % limit
+
+    def between(self, low, high):
+        return low + self.below(high - low + 1)
+
+
+def piecewise_wave(random, points, amplitude):
+    step = 256 // points
+    levels = [random.between(-amplitude, amplitude) for _ in range(points)]
+    samples = []
+    for n in range(256):
+        segment, offset = divmod(n, step)
+        start = levels[segment % points]
+        end = levels[(segment + 1) % points]
+        samples.append(start + (end - start) * offset // step)
+    return samples
+
+
+def saw_wave(amplitude):
+    return [(2 * n - 255) * amplitude // 255 for n in range(256)]
+
+
+def constant_wave(value):
+    return [value] * 256
+
+
+def alternating_wave(first, second):
+    return [first if n % 2 == 0 else second for n in range(256)]
+
+
+class Case:
+    def __init__(self, name, num_buses):
+        self.name = name
+        self.num_buses = num_buses
+        self.model = wto.WtoModel(num_buses)
+        self.entries = [(OPERATION_BUSES << 60) | num_buses]
+        self.frames_running = False
+        self.writes = 0
+
+    # entries
+
+    def settle(self):
+        if self.frames_running:
+            self.entries.append(OPERATION_IDLE << 60)
+            self.frames_running = False
+
+    def write(self, address, data):
+        self.settle()
+        self.model.write(address, data)
+        self.entries.append((OPERATION_WRITE << 60) | (address << 32) | (data & wto.MASK32))
+        self.writes += 1
+
+    def read(self, address):
+        self.settle()
+        value = self.model.read(address)
+        self.entries.append((OPERATION_READ << 60) | (address << 32) | value)
+        return value
+
+    def request(self, count):
+        answers = self.model.request(count)
+        self.entries.append((OPERATION_REQUEST << 60) | count)
+        for frame in answers:
+            for channel, sample in enumerate(frame):
+                self.entries.append((OPERATION_EXPECT << 60) | (channel << 32) | (sample & 0xFFFFFF))
+        self.frames_running = True
+        return answers
+
+    # configuration helpers
+
+    def table_data(self, index, value):
+        value &= wto.MASK32
+        if self.model.table_data[index] != value:
+            self.write(wto.ADDRESS_TABLE_DATA0 + 4 * index, value)
+
+    def load_frame(self, table_set, frame, samples, extend=False):
+        mask = wto.MASK32 if extend else (1 << 19) - 1
+        for word in range(128):
+            for n in range(3):
+                self.table_data(n, samples[(2 * word + n) % 256] & mask)
+            self.write(wto.ADDRESS_TABLE_WRITE, wto.table_word_index(table_set, frame, word))
+
+    def raw_word(self, table_set, frame, word, value):
+        self.table_data(0, value & wto.MASK32)
+        self.table_data(1, value >> 32)
+        self.write(wto.ADDRESS_TABLE_WRITE, (1 << 31) | wto.table_word_index(table_set, frame, word))
+
+    def voice(self, voice, words=(0, 1, 2, 3), **fields):
+        packed = wto.pack_parameters(**fields)
+        for word in words:
+            self.write(wto.voice_address(voice, word), packed[word])
+
+    def read_voice(self, voice):
+        for word in range(4):
+            self.read(wto.voice_address(voice, word))
+
+    def phase(self, voice, value):
+        self.write(wto.BASE_PHASE + 4 * voice, value)
+
+    def read_phase(self, voice):
+        self.read(wto.BASE_PHASE + 4 * voice)
+
+    def read_bus_inputs(self):
+        # the stage 1 delay lines hold the last twelve bus inputs exactly
+        decimator = self.model.decimator
+        branch = decimator.branches[0]
+        for bus in range(self.num_buses):
+            for word in range(branch["odd_words"] + branch["even_words"]):
+                self.read(wto.BASE_DELAY + 4 * (decimator.words_per_bus * bus + word))
+
+    def commit(self):
+        self.write(wto.ADDRESS_COMMIT, 0)
+
+    # output
+
+    def save(self, directory):
+        self.settle()
+        self.entries.append(OPERATION_END << 60)
+        path = os.path.join(directory, self.name + ".hex")
+        with open(path, "w") as handle:
+            handle.write("// generated by model/make_cases.py --buses %d, do not edit\n" % self.num_buses)
+            for entry in self.entries:
+                handle.write("%016x\n" % entry)
+        return path
+
+
+def word_phase(word, odd_index=0, fraction=0):
+    return (((2 * word + odd_index) << 8) | fraction) << 8
+
+
+# cases
+
+def workload(num_buses):
+    case = Case("workload", num_buses)
+    random = Random(0x5EED0001)
+
+    frames = {0: [0, 1, 2], 1: [9, 10, 11]}
+    for table_set, numbers in frames.items():
+        for frame in numbers:
+            points = [4, 8, 16, 32][random.below(4)]
+            case.load_frame(table_set, frame, piecewise_wave(random, points, 200000))
+    case.write(wto.ADDRESS_TABLE_VALID, 3)
+
+    for voice in range(wto.VOICES):
+        table_set = voice % 2
+        bus = (voice * 3 + voice // 40) % num_buses
+        increment = random.below(1 << random.between(12, 24 if voice % 4 == 0 else 19))
+        style = random.below(4)
+        if style == 0:
+            shape = dict(IDENTITY_BEND)
+        elif style == 3:
+            shape = dict(knee=random.below(65536), slope0=random.below(65536), slope1=random.below(65536))
+        else:
+            knee = random.between(0x1000, 0xF000)
+            shape = dict(knee=knee, slope0=min(0xFFFF, (32768 << 12) // knee),
+                         slope1=min(0xFFFF, (32768 << 12) // (65536 - knee)))
+        if table_set == 0:
+            position = random.below(0x200)
+        else:
+            position = random.between(0x900, 0xAFF)
+        sync_enable = 1 if voice % 10 == 7 else 0
+        master = (voice - random.between(-2, 5)) % wto.VOICES
+        case.voice(voice, increment=increment, bus=bus, table_set=table_set, sync_enable=sync_enable,
+                   gain=random.between(0x0800, 0x4000), position=position, master=master, **shape)
+        case.phase(voice, random.below(1 << 24))
+    case.commit()
+
+    case.request(22)
+    case.read_bus_inputs()
+    for voice in (0, 7, 59, 119):
+        case.read_phase(voice)
+    case.read(wto.ADDRESS_SEC_COUNT)
+    case.read(wto.ADDRESS_DED_COUNT)
+    case.read(wto.ADDRESS_FRAME_COUNT)
+    return case
+
+
+def sync(num_buses):
+    case = Case("sync", num_buses)
+    case.load_frame(0, 0, saw_wave(250000))
+    case.load_frame(0, 1, constant_wave(0))
+    case.write(wto.ADDRESS_TABLE_VALID, 1)
+
+    enabled = [(12, 10), (21, 20), (30, 30), (40, 41), (50, 52), (60, 63), (70, 74), (80, 85),
+               (119, 0), (1, 117), (110, 112), (112, 114)]
+    disabled = [(92, 90), (100, 101), (104, 106), (108, 109)]
+    masters = sorted({master for master, _ in enabled + disabled} - {slave for _, slave in enabled})
+    slaves = [(master, slave, 1) for master, slave in enabled] + [(master, slave, 0) for master, slave in disabled]
+    slaves.append((125, 95, 1))
+
+    def slave_increment(number, slave):
+        return 0x350000 if slave == 30 else 0x0A0000 + 0x3000 * number
+
+    for number, master in enumerate(masters):
+        case.voice(master, increment=0x300000 + 0x11000 * number, bus=num_buses - 1, gain=0x0800, **IDENTITY_BEND)
+    for number, (master, slave, enable) in enumerate(slaves):
+        case.voice(slave, increment=slave_increment(number, slave), bus=number % (num_buses - 1), gain=0x2000,
+                   sync_enable=enable, master=master, **IDENTITY_BEND)
+    case.commit()
+    watched = sorted(set(masters) | {slave for _, slave, _ in slaves})
+
+    case.request(4)
+    case.read_bus_inputs()
+    for voice in watched:
+        case.read_phase(voice)
+
+    # swap sync on and off with single-word updates
+    for number, (master, slave, enable) in enumerate(slaves):
+        if slave in (30, 41, 52, 90, 101):
+            case.voice(slave, words=(0,), increment=slave_increment(number, slave), bus=number % (num_buses - 1),
+                       sync_enable=1 - enable)
+    case.commit()
+    case.request(4)
+    for voice in watched:
+        case.read_phase(voice)
+
+    # restart from known phases, one master wrapping on the frame's first tick
+    case.phase(12, 0xFFFFFF)
+    case.phase(119, 0xF00000)
+    case.phase(10, 0x123456)
+    case.request(FLUSH_FRAMES)
+    case.read_bus_inputs()
+    for voice in watched:
+        case.read_phase(voice)
+    case.read(wto.ADDRESS_FRAME_COUNT)
+    return case
+
+
+def pages(num_buses):
+    case = Case("pages", num_buses)
+    random = Random(0x5EED0003)
+    case.read(wto.ADDRESS_ID)
+    case.read(wto.ADDRESS_FABRIC_STATUS)
+    case.write(wto.ADDRESS_CTRL, 0xFFFFFFFF)
+    case.read(wto.ADDRESS_CTRL)
+    case.write(wto.ADDRESS_CTRL, 0)
+    case.read(wto.ADDRESS_CTRL)
+
+    # cleared after reset, and words that no voice uses
+    for address in (wto.BASE_PHASE, wto.BASE_PHASE + 4 * 119, wto.BASE_PHASE + 4 * 255,
+                    wto.BASE_DELAY, wto.BASE_DELAY + 4 * 1023):
+        case.read(address)
+    case.write(wto.BASE_PHASE + 4 * 200, 0xDEADBEEF)
+    case.read(wto.BASE_PHASE + 4 * 200)
+    case.write(wto.BASE_PARAM_RAW + 16 * 127 + 12, 0x89ABCDEF)
+    case.write(wto.BASE_PARAM_RAW + 16 * 255 + 0, 0x01234567)
+    case.read(wto.BASE_PARAM_RAW + 16 * 127 + 12)
+    case.read(wto.BASE_PARAM_RAW + 16 * 255 + 0)
+
+    case.load_frame(1, 4, piecewise_wave(random, 8, 150000))
+    case.load_frame(1, 5, piecewise_wave(random, 16, 150000))
+    case.write(wto.ADDRESS_TABLE_VALID, 2)
+    case.read(wto.ADDRESS_TABLE_VALID)
+
+    # never written and never committed
+    case.read_voice(9)
+
+    # first voice, read back pending and committed
+    case.voice(3, increment=0x051EB8, bus=0, table_set=1, gain=0x6000, position=0x440, **IDENTITY_BEND)
+    case.read_voice(3)
+    case.commit()
+    case.read_voice(3)
+    for word in range(4):
+        case.read(wto.BASE_PARAM_RAW + 16 * (128 + 3) + 4 * word)
+    case.request(3)
+
+    # single-word update, not yet committed
+    case.voice(3, words=(0,), increment=0x0A3D70, bus=1, table_set=1)
+    case.read_voice(3)
+    for word in range(4):
+        case.read(wto.BASE_PARAM_RAW + 16 * 3 + 4 * word)
+    case.request(2)
+    case.commit()
+    case.read_voice(3)
+    case.request(2)
+
+    # several voices in one commit, and writes to a pending voice
+    case.voice(20, increment=0x020000, bus=2 % num_buses, table_set=1, gain=0x3000, position=0x400,
+               knee=0x4000, slope0=0x2000, slope1=0x1555)
+    case.voice(21, increment=0x033333, bus=3 % num_buses, table_set=1, gain=0x1000, position=0x4C0, **IDENTITY_BEND)
+    case.voice(21, words=(1,), gain=0x5000, position=0x480)
+    case.voice(22, increment=0x100000, bus=2 % num_buses, table_set=1, gain=0x2800, position=0x4A0,
+               knee=0xC000, slope0=0x1555, slope1=0x4000)
+    case.read_voice(21)
+
+    # pending but never committed: silent
+    case.voice(7, words=(0, 1), increment=0x040000, bus=0, table_set=1, gain=0x7FFF, position=0x400)
+    case.read_voice(7)
+
+    # one word on a fresh voice: the rest comes from zeros
+    case.voice(40, words=(0, 1), increment=0, bus=4 % num_buses, table_set=1, gain=0x4000, position=0x480)
+    case.commit()
+    for voice in (20, 21, 22, 40):
+        case.read_voice(voice)
+    case.request(3)
+    case.read_bus_inputs()
+
+    # a second write round copies from the other page
+    case.voice(3, words=(1,), gain=0x2000, position=0x4FF)
+    case.voice(40, words=(3,), slope1=0x1000)
+    case.read_voice(3)
+    case.read_voice(40)
+    case.commit()
+    case.commit()
+    case.read_voice(3)
+
+    # raw writes: the active page plays at once, a never-committed voice stays silent
+    active = 128 * case.model.active_page[20] + 20
+    case.write(wto.BASE_PARAM_RAW + 16 * active + 4, wto.pack_parameters(gain=0x7000, position=0x420)[1])
+    case.read_voice(20)
+    case.write(wto.BASE_PARAM_RAW + 16 * 9 + 4, 0x0FFF7FFF)
+    case.write(wto.BASE_PARAM_RAW + 16 * (128 + 9) + 4, 0x0FFF7FFF)
+    case.read_voice(9)
+    case.read(wto.BASE_PARAM_RAW + 16 * (128 + 9) + 4)
+
+    # a delay word written while the decimator is idle, of which only bits 23:0 are used
+    stage4_odd = case.model.decimator.branches[3]["odd_offset"]
+    case.write(wto.BASE_DELAY + 4 * (stage4_odd + 5), 0xAB400000)
+    case.write(wto.BASE_DELAY + 4 * 1023, 0x5A5A5A5A)
+    case.read(wto.BASE_DELAY + 4 * (stage4_odd + 5))
+    case.request(FLUSH_FRAMES)
+    case.read_bus_inputs()
+
+    case.read_voice(7)
+    case.read(wto.BASE_DELAY + 4 * 1023)
+    case.read(wto.ADDRESS_FRAME_COUNT)
+    return case
+
+
+def secded(num_buses):
+    case = Case("secded", num_buses)
+    random = Random(0x5EED0004)
+    even = piecewise_wave(random, 8, 200000)
+    odd = piecewise_wave(random, 32, 200000)
+    case.load_frame(0, 0, even)
+    case.load_frame(0, 1, odd)
+    case.load_frame(1, 0, constant_wave(90000))
+    case.load_frame(1, 1, constant_wave(-50000))
+
+    def clean(samples, word):
+        return wto.secded_encode(wto.pack_samples(samples[2 * word], samples[2 * word + 1], samples[(2 * word + 2) % 256]))
+
+    def inject(table_set, frame, word, samples, bits):
+        value = clean(samples, word)
+        for bit in bits:
+            value ^= 1 << bit
+        case.raw_word(table_set, frame, word, value)
+
+    # singles in data, check and parity bits, doubles, one word of each frame with both
+    inject(0, 0, 3, even, [0])
+    inject(0, 0, 5, even, [56])
+    inject(0, 1, 7, odd, [20])
+    inject(0, 0, 9, even, [57])
+    inject(0, 1, 11, odd, [62])
+    inject(0, 0, 13, even, [63])
+    inject(0, 0, 15, even, [1, 30])
+    inject(0, 1, 17, odd, [40, 59])
+    inject(0, 0, 19, even, [63, 10])
+    inject(0, 1, 19, odd, [58, 61])
+
+    # every bit position once, in words that a sweeping voice reads
+    for bit in range(64):
+        inject(0, 0, 40 + bit, even, [bit])
+
+    # errors in set 1, which stays invalid for the first frames
+    inject(1, 0, 2, constant_wave(90000), [33])
+    inject(1, 1, 2, constant_wave(-50000), [5, 6])
+    case.write(wto.ADDRESS_TABLE_VALID, 1)
+
+    fixed = [(3, 0), (5, 1), (7, 0), (9, 1), (11, 0), (13, 0), (15, 1), (17, 0), (19, 1), (25, 0)]
+    for voice, (word, odd_index) in enumerate(fixed):
+        case.voice(voice, increment=0, bus=voice % num_buses, gain=0x4000, position=0x060 + 0x10 * voice,
+                   **IDENTITY_BEND)
+        case.phase(voice, word_phase(word, odd_index, 0x40 + voice))
+    case.voice(20, increment=word_phase(1), bus=0, gain=0x3000, position=0x0A0, **IDENTITY_BEND)
+    case.phase(20, word_phase(40))
+    case.voice(21, increment=0x005000, bus=1, gain=0x3000, position=0x030, **IDENTITY_BEND)
+    case.phase(21, word_phase(34))
+    case.voice(30, increment=0, bus=2 % num_buses, table_set=1, gain=0x4000, position=0x080, **IDENTITY_BEND)
+    case.phase(30, word_phase(2, 1))
+    case.voice(31, increment=0, bus=num_buses, gain=0x4000, position=0x010, **IDENTITY_BEND)
+    case.phase(31, word_phase(3))
+    case.commit()
+
+    case.request(4)
+    for address in (wto.ADDRESS_SEC_COUNT, wto.ADDRESS_DED_COUNT, wto.ADDRESS_DED_ADDRESS):
+        case.read(address)
+    for index in (wto.table_word_index(0, 0, 15), wto.table_word_index(0, 1, 17), wto.table_word_index(0, 0, 43),
+                  wto.table_word_index(0, 0, 103), wto.table_word_index(1, 1, 2)):
+        case.read(wto.BASE_TABLE_RAW + 8 * index)
+        case.read(wto.BASE_TABLE_RAW + 8 * index + 4)
+    for n in range(3):
+        case.read(wto.ADDRESS_TABLE_DATA0 + 4 * n)
+
+    # counters clear on any write, the address stays
+    case.write(wto.ADDRESS_SEC_COUNT, 0x12345678)
+    case.write(wto.ADDRESS_DED_COUNT, 0xFFFFFFFF)
+    case.write(wto.ADDRESS_DED_ADDRESS, 0)
+    for address in (wto.ADDRESS_SEC_COUNT, wto.ADDRESS_DED_COUNT, wto.ADDRESS_DED_ADDRESS):
+        case.read(address)
+
+    # set 1 valid, one double error repaired
+    case.write(wto.ADDRESS_TABLE_VALID, 3)
+    inject(0, 0, 15, even, [])
+    case.request(FLUSH_FRAMES)
+    case.read_bus_inputs()
+    for address in (wto.ADDRESS_SEC_COUNT, wto.ADDRESS_DED_COUNT, wto.ADDRESS_DED_ADDRESS):
+        case.read(address)
+    case.read(wto.ADDRESS_FRAME_COUNT)
+    return case
+
+
+def edges(num_buses):
+    case = Case("edges", num_buses)
+    random = Random(0x5EED0005)
+    # samples sign-extended to 32 bits, of which the encoder takes bits 18:0
+    case.load_frame(0, 14, piecewise_wave(random, 16, 240000), extend=True)
+    case.load_frame(0, 15, saw_wave(-240000))
+    case.load_frame(1, 0, constant_wave(FULL_SCALE))
+    case.load_frame(1, 1, constant_wave(MINUS_FULL_SCALE), extend=True)
+    case.load_frame(1, 2, alternating_wave(FULL_SCALE, MINUS_FULL_SCALE), extend=True)
+    case.load_frame(1, 3, alternating_wave(MINUS_FULL_SCALE, FULL_SCALE))
+    case.load_frame(1, 4, constant_wave(FULL_SCALE))
+    for n in range(3):
+        case.read(wto.ADDRESS_TABLE_DATA0 + 4 * n)
+    case.read(wto.BASE_TABLE_RAW + 8 * wto.table_word_index(1, 1, 127) + 4)
+    case.write(wto.ADDRESS_TABLE_VALID, 1)
+
+    voices = []
+
+    # frame positions at the top of the table
+    for position in (0xEFF, 0xF00, 0xF80, 0xFFF, 0xE00):
+        voices.append(dict(increment=0x0C3000, table_set=0, gain=0x4000, position=position, **IDENTITY_BEND))
+
+    # bends
+    bends = [IDENTITY_BEND, dict(knee=0, slope0=0, slope1=0xFFFF), dict(knee=0xFFFF, slope0=0xFFFF, slope1=0),
+             dict(knee=0x1000, slope0=0xFFFF, slope1=0x0444), dict(knee=0x8000, slope0=0, slope1=0),
+             dict(knee=0x0001, slope0=0xFFFF, slope1=0x1000), dict(knee=0xC000, slope0=0x0001, slope1=0xFFFF)]
+    for shape in bends:
+        voices.append(dict(increment=0x0A1000, table_set=0, gain=0x3000, position=0xE80, **shape))
+
+    # gains and full-scale samples of both signs
+    for position in (0x000, 0x100, 0x080, 0x200, 0x300, 0x240, 0x1FF):
+        for gain in (0xFFFF, 0x0000, 0x8000):
+            voices.append(dict(increment=0x1F0000 + position * 0x100, table_set=1, gain=gain, position=position,
+                               **IDENTITY_BEND))
+
+    # wrap on every tick, and no increment
+    voices.append(dict(increment=0xFFFFFF, table_set=0, gain=0x4000, position=0xF00, **IDENTITY_BEND))
+    voices.append(dict(increment=0x000000, table_set=0, gain=0x4000, position=0xF00, **IDENTITY_BEND))
+
+    for number, fields in enumerate(voices):
+        case.voice(number, bus=number % num_buses, **fields)
+        case.phase(number, random.below(1 << 24))
+
+    # buses that do not exist
+    for bus in range(num_buses, 16):
+        voice = len(voices) + bus - num_buses
+        case.voice(voice, increment=0x050000, bus=bus, table_set=1, gain=0xFFFF, position=0x000, **IDENTITY_BEND)
+    case.commit()
+
+    case.request(3)
+    case.write(wto.ADDRESS_TABLE_VALID, 3)
+    case.read(wto.ADDRESS_TABLE_VALID)
+    case.request(3)
+    case.read_bus_inputs()
+
+    # every voice at full scale on bus 0, a positive step and then a negative one
+    for voice in range(wto.VOICES):
+        case.voice(voice, words=(0, 1), increment=0x010000, bus=0, table_set=1, gain=0xFFFF, position=0x000)
+    case.commit()
+    case.request(4)
+    case.read_bus_inputs()
+    for voice in range(wto.VOICES):
+        case.voice(voice, words=(1,), gain=0xFFFF, position=0x100)
+    case.commit()
+    case.request(FLUSH_FRAMES)
+    case.read_bus_inputs()
+    case.read(wto.ADDRESS_SEC_COUNT)
+    case.read(wto.ADDRESS_FRAME_COUNT)
+    return case
+
+
+CASES = [workload, sync, pages, secded, edges]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the data cases of the testbench")
+    parser.add_argument("--buses", type=int, default=8)
+    parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    arguments = parser.parse_args()
+    if not 6 <= arguments.buses <= 10:
+        parser.error("NUM_BUSES must be 6 to 10")
+    os.makedirs(arguments.output, exist_ok=True)
+    for make in CASES:
+        case = make(arguments.buses)
+        path = case.save(arguments.output)
+        print("%-10s %6d entries %5d writes  %s" % (case.name, len(case.entries), case.writes, os.path.relpath(path)))
+
+
+if __name__ == "__main__":
+    main()
