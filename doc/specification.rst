@@ -398,6 +398,10 @@ slot ``(n div 2) mod depth``. The stage 1 branches have three more words
 each, which lets stage 1 inputs run up to six ticks ahead of the reads that
 use them.
 
+A ``DELAY`` write while the decimator is idle replaces the sample stored in
+that slot, and any later read of the slot uses bits 23:0 of the new word in
+place of the input that the formula names.
+
 Bus ``b`` owns the 69 words from address ``69 b``, and slot ``s`` of a
 branch is at ``69 b + offset + s``. Words from ``69 NUM_BUSES`` to 1,023 are
 not used.

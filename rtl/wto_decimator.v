@@ -187,9 +187,11 @@ module wto_decimator #(
                 | result_write | result_valid;
 
   // gated while idle, woken by a dump
+  // the gate is also open in reset, so that the read pointers load their nonzero reset values on a
+  // clock edge. A two-state simulation sees no reset edge while reset is held from time zero.
   wto_icg u_gate (
     .clk(clk),
-    .enable(active | dump_valid),
+    .enable(active | dump_valid | ~rst_n),
     .scan_en(scan_en),
     .gclk(gclk)
   );
