@@ -220,7 +220,7 @@ module wto_ahb_slave (
 
   wto_icg u_data_gate (
     .clk(hclk),
-    .enable(fabric_read || read_return),
+    .enable(fabric_read | read_return | ~rst_n),
     .scan_en(scan_en),
     .gclk(data_clk)
   );

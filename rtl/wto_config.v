@@ -384,14 +384,14 @@ module wto_config (
 
   wto_icg u_phase_gate (
     .clk(clk),
-    .enable(phase_load),
+    .enable(phase_load | ~rst_n),
     .scan_en(scan_en),
     .gclk(phase_clk)
   );
 
   wto_icg u_delay_gate (
     .clk(clk),
-    .enable(delay_load),
+    .enable(delay_load | ~rst_n),
     .scan_en(scan_en),
     .gclk(delay_clk)
   );
@@ -424,7 +424,7 @@ module wto_config (
 
       wto_icg u_gate (
         .clk(clk),
-        .enable(table_data_load[i]),
+        .enable(table_data_load[i] | ~rst_n),
         .scan_en(scan_en),
         .gclk(table_data_clk[i])
       );
@@ -606,14 +606,14 @@ module wto_config (
 
   wto_icg u_page_gate (
     .clk(clk),
-    .enable(flip),
+    .enable(flip | ~rst_n),
     .scan_en(scan_en),
     .gclk(page_clk)
   );
 
   wto_icg u_pending_gate (
     .clk(clk),
-    .enable(flip || set_pending),
+    .enable(flip | set_pending | ~rst_n),
     .scan_en(scan_en),
     .gclk(pending_clk)
   );

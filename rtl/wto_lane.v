@@ -48,7 +48,7 @@ module wto_lane (
 
   wto_icg u_lane_gate (
     .clk(clk),
-    .enable(issue_valid | busy),
+    .enable(issue_valid | busy | ~rst_n),
     .scan_en(scan_en),
     .gclk(lane_clk)
   );
@@ -152,7 +152,7 @@ module wto_lane (
 
   wto_icg u_wrap_gate (
     .clk(clk),
-    .enable(valid[3]),
+    .enable(valid[3] | ~rst_n),
     .scan_en(scan_en),
     .gclk(wrap_clk)
   );

@@ -32,7 +32,7 @@ module wto_mixbus #(
 
   wto_icg u_sample_gate (
     .clk(clk),
-    .enable(mix_valid),
+    .enable(mix_valid | ~rst_n),
     .scan_en(scan_en),
     .gclk(sample_clk)
   );
@@ -47,7 +47,7 @@ module wto_mixbus #(
 
   wto_icg u_dump_gate (
     .clk(clk),
-    .enable(tick_end),
+    .enable(tick_end | ~rst_n),
     .scan_en(scan_en),
     .gclk(dump_clk)
   );
@@ -73,7 +73,7 @@ module wto_mixbus #(
       // each accumulator is clocked only for its own voices and the dump
       wto_icg u_sum_gate (
         .clk(clk),
-        .enable(hit | tick_end),
+        .enable(hit | tick_end | ~rst_n),
         .scan_en(scan_en),
         .gclk(sum_clk)
       );

@@ -86,7 +86,7 @@ module wto_outbuf #(
   wire head_valid = tag_valid[tag_read];
   wire head_half = tag_half[tag_read];
   wire head_live = tag_live[tag_read] && !aud_reset_seen;
-  wire tag_pop = result_last && head_valid;
+  wire tag_pop = result_valid && result_last && head_valid;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -243,7 +243,7 @@ module wto_outbuf #(
   // output registers, clocked only when a sample is loaded
   wto_icg u_data_gate (
     .clk(aud_clk),
-    .enable(load),
+    .enable(load | ~aud_rst_n),
     .scan_en(scan_en),
     .gclk(data_clk)
   );

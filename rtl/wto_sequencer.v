@@ -100,7 +100,7 @@ module wto_sequencer (
   // frame counter
   wto_icg u_count_gate (
     .clk(clk),
-    .enable(start),
+    .enable(start | ~rst_n),
     .scan_en(scan_en),
     .gclk(count_clk)
   );
