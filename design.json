@@ -22,34 +22,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "hclk", "period_ns": 20, "target_ns": 20},
-    {"port": "aud_clk", "period_ns": 81.38, "target_ns": 81.38}
+    {
+      "port": "core_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "aud_clk",
+      "period_ns": 81.38,
+      "target_ns": 81.38
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false},
-    {"port": "aud_rst_n", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "aud_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wto_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/wto_ahb_master.sv",
+      "tb/wto_audio_port.sv",
+      "tb/wto_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*.hex"],
+    "data": [
+      "tests/cases/*.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=case +case=sync",
-      "+test=case +case=pages",
-      "+test=case +case=secded",
-      "+test=case +case=edges",
-      "+test=requests",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_audio",
-      "+test=reset_sweep",
-      "+test=config",
-      "+test=memory"
+      "+test=sync",
+      "+test=pages",
+      "+test=secded",
+      "+test=edges",
+      "+test=requests +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_ahb +seed=3",
+      "+test=reset_aud +seed=4",
+      "+test=reset_sweep +seed=5",
+      "+test=idle_config +seed=6",
+      "+test=windows +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
@@ -61,7 +91,18 @@
     "RM_IHPSG13_1P_1024x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dockage_wto.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dockage_wto.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,5 +1,5 @@
 module dockage_wto #(
-  parameter NUM_BUSES = 8
+  parameter NUM_BUSES = 10
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
