@@ -1,0 +1,64 @@
+BUILD_DIR ?= build
+OPENROAD ?= openroad
+PHYSICAL_NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD_DIR)/synth/dockage_wto.v)
+PHYSICAL_SDC ?= $(or $(SDC),constraints/dockage_wto.sdc)
+PHYSICAL_SDC_FILES ?= $(or $(SDC_FILES),$(PHYSICAL_SDC) constraints/common.sdc)
+
+.PHONY: floorplan scan pdn place place-image check-floorplan physical-force
+
+floorplan: $(BUILD_DIR)/floorplan/dockage_wto.odb
+scan: $(BUILD_DIR)/scan/dockage_wto.odb
+pdn: $(BUILD_DIR)/pdn/dockage_wto.odb
+place: $(BUILD_DIR)/place/dockage_wto.odb
+
+# a stage's inputs.hash holds a hash of its input files, the kit and the tool,
+# and is rewritten only when that changes, so a stage reruns on new content
+# and not on a newer date
+physical_hash = mkdir -p $(dir $1) && \
+  { echo $(PDK_ROOT) $(FLOW_HOME); $(OPENROAD) -version; sha256sum $2; } | sha256sum > $1.new && \
+  if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+openroad_stage = BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_init -exit
+stage_log = > $(@D)/$1.log 2>&1 || { tail -20 $(@D)/$1.log; exit 1; }
+
+FLOORPLAN_INPUTS = $(PHYSICAL_NETLIST) flow/floorplan.tcl flow/kit.tcl
+SCAN_INPUTS = $(BUILD_DIR)/floorplan/dockage_wto.odb flow/scan_replace.tcl flow/kit.tcl
+PDN_INPUTS = $(BUILD_DIR)/scan/dockage_wto.odb flow/pdn.tcl flow/kit.tcl
+PLACE_INPUTS = $(BUILD_DIR)/pdn/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/kit.tcl
+
+$(BUILD_DIR)/floorplan/inputs.hash: $(FLOORPLAN_INPUTS) physical-force
+	@$(call physical_hash,$@,$(FLOORPLAN_INPUTS))
+
+$(BUILD_DIR)/floorplan/dockage_wto.odb: $(BUILD_DIR)/floorplan/inputs.hash
+	NETLIST=$(PHYSICAL_NETLIST) $(openroad_stage) flow/floorplan.tcl $(call stage_log,floorplan)
+
+$(BUILD_DIR)/scan/inputs.hash: $(SCAN_INPUTS) physical-force
+	@$(call physical_hash,$@,$(SCAN_INPUTS))
+
+$(BUILD_DIR)/scan/dockage_wto.odb: $(BUILD_DIR)/scan/inputs.hash
+	$(openroad_stage) flow/scan_replace.tcl $(call stage_log,scan_replace)
+
+$(BUILD_DIR)/pdn/inputs.hash: $(PDN_INPUTS) physical-force
+	@$(call physical_hash,$@,$(PDN_INPUTS))
+
+$(BUILD_DIR)/pdn/dockage_wto.odb: $(BUILD_DIR)/pdn/inputs.hash
+	$(openroad_stage) flow/pdn.tcl $(call stage_log,pdn)
+
+$(BUILD_DIR)/place/inputs.hash: $(PLACE_INPUTS) physical-force
+	@$(call physical_hash,$@,$(PLACE_INPUTS))
+
+$(BUILD_DIR)/place/dockage_wto.odb: $(BUILD_DIR)/place/inputs.hash
+	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/place.tcl $(call stage_log,place)
+
+# save_image needs the GUI, which runs here without a display
+place-image: runs/place.png
+
+runs/place.png: $(BUILD_DIR)/place/dockage_wto.odb flow/layout_image.tcl
+	BUILD_DIR=$(BUILD_DIR) STAGE=place IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init flow/layout_image.tcl > $(BUILD_DIR)/place/image.log 2>&1
+	test -s $@
+
+check-floorplan: $(BUILD_DIR)/place/dockage_wto.odb
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+physical-force:
