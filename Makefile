@@ -2,7 +2,7 @@ include flow/config.mk
 
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases synth signoff ci clean FORCE
+.PHONY: all cases synth signoff ci clean check-place FORCE
 
 all: cases synth
 
@@ -39,13 +39,21 @@ synth: $(SYNTH_NETLIST)
 # placement, clock tree, routing and hand-off views
 -include flow/physical.mk
 
+# the placed design: constraints that match nothing, unconstrained endpoints,
+# illegal macros and loose supply pins fail
+check-place: $(PLACE_ODB)
+	@BUILD_DIR=$(BUILD_DIR) openroad -no_init -exit flow/place_checks.tcl > $(BUILD_DIR)/place/checks.log 2>&1; \
+	  status=$$?; grep -E "FAIL|PASS" $(BUILD_DIR)/place/checks.log; \
+	  grep -q "place checks: PASS" $(BUILD_DIR)/place/checks.log && test $$status -eq 0
+
 signoff: all
 	signoff run signoff/$(DESIGN).toml
 
 # the test command: the bench, the flow through global placement, early
 # sign-off on the placed database, and the floorplan and scan check
-CI_STEPS = "signoff run signoff/$(DESIGN).toml --only lock,design,bench" \
+CI_STEPS = "signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants" \
            "$(MAKE) place" \
+           "$(MAKE) check-place" \
            "signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB)" \
            "$(MAKE) check-floorplan"
 

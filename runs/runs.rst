@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design. Slack is at the
+slow aged corner (1.08 V, 125 C, cell derate 1.113 late and 0.95 early, nets
+5%) in the functional mode, with ideal clocks before the clock tree. Area is
+the standard-cell area of the database after the stage, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - core WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - place-8a
+     - 8 buses, netlist of 26,428 logic cells
+     - placement
+     - +0.296
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - place-8b
+     - 8 buses, netlist of 26,413 logic cells
+     - placement
+     - +0.942
+     - 0
+     - not run
+     - 0 (global route estimate)
+     - not run
+     - 561,230
+   * - place-10
+     - 10 buses, commit 32daed0, 27,441 logic cells
+     - placement
+     - +1.040
+     - 0
+     - not run
+     - not run
+     - not run
+     - 539,512 before placement repair
+
+Records
+-------
+
+* *Read capture registers at placement* (place-8a to place-8b): why the
+  capture registers are placed beside their macros before global placement.
