@@ -736,6 +736,90 @@ Clock gates are opened by ``scan_en``. In shift mode every clock runs at
 25 MHz, with ``scan_en`` and ``test_mode`` held at 1. No chain ends on a
 synchronizer's first stage, and the SRAMs are not in the chains.
 
+Floorplan
+---------
+
+The die is exactly 4:1 with its long edges north and south. Its size
+follows from the standard-cell area after scan replacement and the macro
+area at 52% utilization, where utilization is standard cells plus macros
+over the core area, without fill. The core is inset by 20.16 um east and
+west and 22.68 um south, and the north margin takes the rounding to the
+4:1 die. Both leave room for the power ring.
+
+=============================  ===================================
+item                           value (trial outline, ten buses)
+=============================  ===================================
+standard cells after scan      539,512 um2
+macros                         1,478,595 um2
+core                           4026.24 x 963.90 um at (20.16, 22.68)
+die                            4066.66 x 1016.67 um
+utilization at the floorplan   52.00%
+=============================  ===================================
+
+The outline is a trial outline. It is fixed once at RTL freeze from the
+routed cell area of the first full pass, so that the final layout lands on
+52%. Macros take 38% of the core, so every 0.039 mm2 of cells is one point
+of utilization.
+
+The four table SRAMs line the north edge of the core, flush with it, in the
+order ``u_table_e0``, ``u_table_e1``, ``u_table_o0``, ``u_table_o1`` from
+west to east, with their pins facing south. Each bank's multiplexer and
+SEC-DED decoder sit under their pair and the crossfade at the centre. The
+south edge holds ``u_param_lo``, ``u_phase`` and ``u_param_hi`` under the
+western two thirds of the table row, around the lane's front end, and ``u_delay``
+under its east end beside the decimator, all mirrored so that their pins
+face north. The gaps between macros in a row are 20 um and are closed by
+blockages, and every macro has a 10 um keep-out. The AHB slave and the
+configuration unit sit at the west end, the output buffer at the east end.
+
+Every read capture register is placed in the rows beside its macro's
+keep-out, under its data pin, before global placement. Left to the placer
+it follows its loads, and the macro's weak output then drives a long wire in
+a path that has about 1.3 ns to spare.
+
+Pins are on Metal3 at a 2.52 um pitch, centred on the channel: on the west
+edge the clocks other than ``aud_clk``, all three resets, the AHB port and
+scan, and on the east edge ``aud_clk`` and the audio port. The north and
+south edges have no signal pins.
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS have Metal1 followpins in the rows and TopMetal1 stripes 4 um
+wide at a 50.4 um pitch over the whole die, which are the block's supply
+pins for the chip's TopMetal2 straps. Metal5 stripes 4 um wide at a 40 um
+pitch run over each SRAM row and join the macros' Metal4 supply pins
+(``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS). The channel has no
+Metal5 stripes, because Metal5 carries the clock trunks and the long
+buses. The ring is on Metal5 and TopMetal1, and the block contains no
+TopMetal2.
+
+Clock tree
+~~~~~~~~~~
+
+The core tree starts at the west pin. Every clock net above the leaf level
+is routed on Metal4 and Metal5 at double width and double spacing. Leaf
+clusters hold at most 8 sinks because of the library's fanout limit of 8.
+Core skew over every sink, macro clock pins included, stays within 0.6 ns,
+and clock transition within 0.4 ns at every corner. ``hclk`` and
+``aud_clk`` get small local trees under the same rules.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At the slow corner the 1024-word macros take 7.27 ns from clock to output,
+8.09 ns with the 1.113 late derate, which leaves about 1.3 ns of the 10 ns
+cycle, less the 0.3 ns of setup uncertainty and the capture register's
+setup, for the wire to the capture register. The 256-word macros leave
+about 3.5 ns.
+
+The macros' inputs need hold of 1.05 ns on data and mask pins and 0.85 ns
+on address pins at the slow corner, and 0.41 and 0.34 ns at the fast one,
+against about 0.4 ns for the control pins. A register's clock-to-output
+covers about 0.37 ns of it. The rest is paid by delay cells on the inputs,
+placed by hold repair at both corners, and by any early clocking of the
+macros within the skew window.
+
 Planned size
 ------------
 
