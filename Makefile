@@ -38,6 +38,8 @@ synth: $(SYNTH_NETLIST)
 
 # placement, clock tree, routing and hand-off views
 -include flow/physical.mk
+-include flow/checks.mk
+-include flow/views.mk
 
 # the placed design: constraints that match nothing, unconstrained endpoints,
 # illegal macros and loose supply pins fail
@@ -54,6 +56,8 @@ signoff: all
 CI_STEPS = "signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants" \
            "$(MAKE) place" \
            "$(MAKE) check-place" \
+           "$(MAKE) check-reset" \
+           "$(MAKE) check-scan SCAN_ODB=$(PLACE_ODB)" \
            "signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB)" \
            "$(MAKE) check-floorplan"
 
