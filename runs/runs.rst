@@ -49,5 +49,7 @@ the standard-cell area of the database after the stage, macros excluded.
 Records
 -------
 
+* *Number of mix buses from the first synthesis*: the cell counts at 6, 8
+  and 10 buses and the choice of ten.
 * *Read capture registers at placement* (place-8a to place-8b): why the
   capture registers are placed beside their macros before global placement.
