@@ -58,6 +58,10 @@ with no wait state while the FIFO has room. A read of a core resource waits
 until every earlier write has been done, then until its data has returned,
 with ``hreadyout`` low.
 
+``hrdata`` is loaded only for a read that ends OKAY, at the start of its
+last data-phase cycle, and holds its value at every other time. It is 0
+after ``hresetn``.
+
 The slave is released from reset by its own two-flop synchronizer, so the
 fabric starts its first transfer no earlier than the third rising edge of
 ``hclk`` after ``hresetn`` is released. A read of a core resource that is

@@ -50,6 +50,9 @@ These checks run beside every test.
 * An ERROR response has exactly two cycles, the first with ``hreadyout``
   low. With no transfer in its data phase the slave gives OKAY with no wait
   state.
+* ``hrdata`` changes only in the last cycle of a read that ends OKAY, and
+  holds its value through writes, wait states, ERROR responses and idle
+  cycles. It is sampled at the falling edge of ``hclk``.
 * A sample offered on ``aud_valid`` keeps its ``aud_data`` and ``aud_chan``
   until it is taken, except while a reset takes the stream down.
 * ``aud_chan`` counts from 0 to ``NUM_BUSES - 1`` within each answer, and no
@@ -120,11 +123,20 @@ that it cannot let a silent design pass.
      - R10, S3
    * - ``+test=pages``
      - The pages case: the page protocol, several voices in one commit,
-       uncommitted voices silent, raw writes.
+       uncommitted voices silent, raw writes. ``DELAY`` writes fill the
+       stage 4 delay line of a bus that has been silent since reset, so
+       that its next output sum lies less than 8 above a rounding step, and
+       losing a product bit of weight 8 or more changes that output.
      - R4, S3, D2
    * - ``+test=secded``
      - The secded case: single and double errors in every bit position,
        ``SEC_COUNT``, ``DED_COUNT`` and ``DED_ADDRESS``, an invalid set.
+       Besides the voice that sweeps the words with single errors, one
+       voice is parked on each of them with no increment, no crossfade and
+       the largest gain, and reads the sample that holds the bad bit at full
+       weight (sample 2 at a fraction of 255/256), so that a bit left
+       uncorrected or corrected at the wrong position moves its bus input in
+       every tick.
      - S5
    * - ``+test=edges``
      - The edges case: positions 14.996, 15.0 and 15.5, extreme bends,
@@ -224,6 +236,36 @@ rounded to the nearest cycle. The jitter moves that mean by less than half
 a cycle. ``FIGURE workload_from_ns`` and ``FIGURE workload_to_ns`` are the
 starts of answers 1 and 21, which bound the 20 frames and give the window of
 the activity for power.
+
+Mutants
+-------
+
+Three mutants drawn by the mutants check survive the bench. None of them
+changes a port in any cycle of a legal stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - why no port sees it
+   * - ``u_lane.busy`` without ``|valid``
+     - ``busy`` gates the lane clock and sets ``STATUS.FRAME_ACTIVE``
+       after the last issue. The issue gaps are the 8-cycle bubble of each
+       tick and the end of a frame, and the pipeline is 18 stages long, so
+       ``mix_valid`` is 1 in every cycle in which ``issue_valid`` is 0 and
+       a voice is in the pipeline.
+   * - ``u_config.param_lo_en`` not reset
+     - ``issue`` is 0 from the moment the core reset asserts, so the
+       register clears at the first ``core_clk`` edge in reset. Until then
+       it can make one read of the low parameter SRAM at address 0, whose
+       data no later access uses.
+   * - ``u_outbuf.u_aud_sync`` not reset
+     - The core clears ``handover`` within three ``core_clk`` cycles of
+       ``aud_rst_n`` falling, and the three stages have shifted in zeros
+       before the audio side leaves reset. They would differ only for an
+       ``aud_rst_n`` pulse shorter than about 110 ns, below its 400 ns
+       minimum.
 
 Not covered by the bench
 ------------------------

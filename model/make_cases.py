@@ -166,6 +166,38 @@ def word_phase(word, odd_index=0, fraction=0):
     return (((2 * word + odd_index) << 8) | fraction) << 8
 
 
+def rounding_edge(case, bus):
+    # fills the stage 4 delay line of a bus that has been silent since reset, so that its next output sum lies
+    # less than 8 above a rounding step; losing any product bit from bit 3 up then changes that output
+    decimator = case.model.decimator
+    taps = decimator.taps[3]
+    branch = decimator.branches[3]
+    base = decimator.words_per_bus * bus
+    if any(decimator.memory[base + k] for k in range(branch["odd_offset"])):
+        raise ValueError("bus %d has stage 1 to 3 inputs, so its next stage 4 input is not zero" % bus)
+    step = 1 << decimator.fraction_bits
+    half = step >> 1
+    center = len(taps) // 2
+    old_taps = [taps[j] for j in range(2, len(taps), 2)]
+    for value in range(1, 1 << 20, 2):
+        total = value * sum(old_taps) + taps[center]
+        if (total + half) % step < 8 and any((tap * value) & 8 for tap in old_taps):
+            break
+    else:
+        raise ValueError("no stage 4 fill lands next to a rounding step")
+    for k in range(branch["odd_words"]):
+        case.write(wto.BASE_DELAY + 4 * (base + branch["odd_offset"] + k), value)
+    for k in range(branch["even_words"]):
+        case.write(wto.BASE_DELAY + 4 * (base + branch["even_offset"] + k), 1)
+
+    # the same sum from the model's own delay line, the newest odd input being zero
+    n = decimator.count[bus][3] + 1
+    total = sum(tap * wto.signed(decimator.memory[decimator.address(bus, 3, n - j)], decimator.sample_bits)
+                for j, tap in enumerate(taps) if tap and j > 0)
+    if (total + half) % step >= 8:
+        raise ValueError("stage 4 sum of bus %d is %d, not next to a rounding step" % (bus, total))
+
+
 # cases
 
 def workload(num_buses):
@@ -356,6 +388,7 @@ def pages(num_buses):
     case.write(wto.BASE_DELAY + 4 * (stage4_odd + 5), 0xAB400000)
     case.write(wto.BASE_DELAY + 4 * 1023, 0x5A5A5A5A)
     case.read(wto.BASE_DELAY + 4 * (stage4_odd + 5))
+    rounding_edge(case, num_buses - 1)
     case.request(FLUSH_FRAMES)
     case.read_bus_inputs()
 
@@ -418,6 +451,20 @@ def secded(num_buses):
     case.phase(30, word_phase(2, 1))
     case.voice(31, increment=0, bus=num_buses, gain=0x4000, position=0x010, **IDENTITY_BEND)
     case.phase(31, word_phase(3))
+
+    # one voice parked on each word of the sweep, reading the sample that holds the bad bit at full weight;
+    # check-bit words are read half from each of samples 1 and 2
+    for bit in range(64):
+        if bit < 19:
+            odd_index, fraction = 0, 0x00
+        elif bit < 38:
+            odd_index, fraction = 1, 0x00
+        elif bit < 57:
+            odd_index, fraction = 1, 0xFF
+        else:
+            odd_index, fraction = 1, 0x80
+        case.voice(40 + bit, increment=0, bus=bit % num_buses, gain=0xFFFF, position=0x000, **IDENTITY_BEND)
+        case.phase(40 + bit, word_phase(40 + bit, odd_index, fraction))
     case.commit()
 
     case.request(4)
