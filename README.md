@@ -36,7 +36,7 @@ commit 32daed0 and the runs named (see `runs/runs.rst`).
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 | bench | every run passes | 12 of 12 runs, signoff bench 17 of 17 items | signoff bench |
-| coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | passed; 6 survivors listed in `tb/pending` work | signoff coverage, mutants |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | both pass; 29 of 30 and 18 of 20 caught, the three survivors explained in the verification plan | signoff coverage, mutants |
 
 ## Layout of the repository
 
@@ -76,6 +76,5 @@ platform under `$FLOW_HOME` (its RC settings).
 ## Open items
 
 * Clock tree, routing, fill, GDS and the whole sign-off run (first full pass).
-* The surviving mutants get better tests.
 * The outline is the trial outline from the first synthesis; it is fixed
   from the routed cell area at RTL freeze.
