@@ -40,8 +40,9 @@ port                   dir    clock     edge  description
 
 Every output comes straight from a register. ``scan_in[0]`` to
 ``scan_in[7]`` feed the core chains, ``scan_in[8]`` the hclk chain and
-``scan_in[9]`` the aud_clk chain. With ``test_mode`` at 0 the scan ports
-have no function and ``scan_out`` is 0.
+``scan_in[9]`` the aud_clk chain. Outside shift the scan ports have no
+function. In the RTL ``scan_out`` is 0, and in the netlist it follows the
+last flip-flop of its chain, so its value carries no meaning outside shift.
 
 AHB-Lite slave
 --------------

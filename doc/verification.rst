@@ -59,7 +59,6 @@ These checks run beside every test.
   answer starts without an unanswered request.
 * After a core reset, no sample is offered from the fourth ``aud_clk`` edge
   until the next request. While ``aud_rst_n`` is low none is offered.
-* ``scan_out`` is 0 with ``test_mode`` at 0.
 
 Data cases
 ----------
