@@ -49,6 +49,9 @@ the standard-cell area of the database after the stage, macros excluded.
 Records
 -------
 
+* *Logic checks on the placed database*: structure, equivalence, crossings
+  and gate-level simulation of place-10, and the bench check that they
+  corrected.
 * *Number of mix buses from the first synthesis*: the cell counts at 6, 8
   and 10 buses and the choice of ten.
 * *Read capture registers at placement* (place-8a to place-8b): why the
