@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all cases synth signoff ci clean check-place FORCE
 
-all: cases synth
+all: cases synth layout views
 
 # a stage's stamp holds a hash of its input files and settings and is rewritten
 # only when that hash changes, so that a stage reruns on a change of content and
@@ -48,8 +48,13 @@ check-place: $(PLACE_ODB)
 	  status=$$?; grep -E "FAIL|PASS" $(BUILD_DIR)/place/checks.log; \
 	  grep -q "place checks: PASS" $(BUILD_DIR)/place/checks.log && test $$status -eq 0
 
+# the whole sign-off: the command on the final layout, then the project's own
+# checks; every failure is reported and the target fails
 signoff: all
-	signoff run signoff/$(DESIGN).toml
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # the test command: the bench, the flow through global placement, early
 # sign-off on the placed database, and the floorplan and scan check

@@ -1,4 +1,8 @@
-set_thread_count 4
+set thread_count 4
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
+set_thread_count $thread_count
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell

@@ -4,12 +4,22 @@ PHYSICAL_NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD_DIR)/synth/dockage_wto.v)
 PHYSICAL_SDC ?= $(or $(SDC),constraints/dockage_wto.sdc)
 PHYSICAL_SDC_FILES ?= $(or $(SDC_FILES),$(PHYSICAL_SDC) constraints/common.sdc)
 
-.PHONY: floorplan scan pdn place place-image check-floorplan physical-force
+.PHONY: floorplan scan pdn place cts route eco final layout place-image route-image \
+        check-floorplan physical-force
 
 floorplan: $(BUILD_DIR)/floorplan/dockage_wto.odb
 scan: $(BUILD_DIR)/scan/dockage_wto.odb
 pdn: $(BUILD_DIR)/pdn/dockage_wto.odb
 place: $(BUILD_DIR)/place/dockage_wto.odb
+cts: $(BUILD_DIR)/cts/dockage_wto.odb
+route: $(BUILD_DIR)/route/dockage_wto.odb
+eco: $(BUILD_DIR)/eco/dockage_wto.odb
+final: $(BUILD_DIR)/final/dockage_wto.gds
+layout: final
+
+# ECO = 1 puts the ECO stage between routing and the final views
+ECO ?= 0
+FINAL_SOURCE = $(if $(filter 1,$(ECO)),eco,route)
 
 # a stage's inputs.hash holds a hash of its input files, the kit and the tool,
 # and is rewritten only when that changes, so a stage reruns on new content
@@ -25,6 +35,10 @@ FLOORPLAN_INPUTS = $(PHYSICAL_NETLIST) flow/floorplan.tcl flow/kit.tcl
 SCAN_INPUTS = $(BUILD_DIR)/floorplan/dockage_wto.odb flow/scan_replace.tcl flow/kit.tcl
 PDN_INPUTS = $(BUILD_DIR)/scan/dockage_wto.odb flow/pdn.tcl flow/kit.tcl
 PLACE_INPUTS = $(BUILD_DIR)/pdn/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/kit.tcl
+CTS_INPUTS = $(BUILD_DIR)/place/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/cts.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/cts/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/route.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
+ECO_INPUTS = $(BUILD_DIR)/route/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/eco.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
+FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_SOURCE)/dockage_wto.odb flow/final.tcl flow/kit.tcl
 
 $(BUILD_DIR)/floorplan/inputs.hash: $(FLOORPLAN_INPUTS) physical-force
 	@$(call physical_hash,$@,$(FLOORPLAN_INPUTS))
@@ -50,12 +64,48 @@ $(BUILD_DIR)/place/inputs.hash: $(PLACE_INPUTS) physical-force
 $(BUILD_DIR)/place/dockage_wto.odb: $(BUILD_DIR)/place/inputs.hash
 	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/place.tcl $(call stage_log,place)
 
+$(BUILD_DIR)/cts/inputs.hash: $(CTS_INPUTS) physical-force
+	@$(call physical_hash,$@,$(CTS_INPUTS))
+
+$(BUILD_DIR)/cts/dockage_wto.odb: $(BUILD_DIR)/cts/inputs.hash
+	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/cts.tcl $(call stage_log,cts)
+
+$(BUILD_DIR)/route/inputs.hash: $(ROUTE_INPUTS) physical-force
+	@$(call physical_hash,$@,$(ROUTE_INPUTS))
+
+$(BUILD_DIR)/route/dockage_wto.odb: $(BUILD_DIR)/route/inputs.hash
+	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/route.tcl $(call stage_log,route)
+
+$(BUILD_DIR)/eco/inputs.hash: $(ECO_INPUTS) physical-force
+	@$(call physical_hash,$@,$(ECO_INPUTS))
+
+$(BUILD_DIR)/eco/dockage_wto.odb: $(BUILD_DIR)/eco/inputs.hash
+	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/eco.tcl $(call stage_log,eco)
+
+# the odb, DEF, netlist and GDS come from one run; the stamp also holds the
+# source stage, so that switching ECO on or off reruns it
+$(BUILD_DIR)/final/inputs.hash: $(FINAL_INPUTS) physical-force
+	@$(call physical_hash,$@,$(FINAL_INPUTS))
+
+$(BUILD_DIR)/final/dockage_wto.gds: $(BUILD_DIR)/final/inputs.hash
+	SOURCE_STAGE=$(FINAL_SOURCE) $(openroad_stage) flow/final.tcl $(call stage_log,final)
+
+$(BUILD_DIR)/final/dockage_wto.odb $(BUILD_DIR)/final/dockage_wto.def $(BUILD_DIR)/final/dockage_wto.v: \
+  $(BUILD_DIR)/final/dockage_wto.gds ;
+
 # save_image needs the GUI, which runs here without a display
 place-image: runs/place.png
 
 runs/place.png: $(BUILD_DIR)/place/dockage_wto.odb flow/layout_image.tcl
 	BUILD_DIR=$(BUILD_DIR) STAGE=place IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -gui -no_init flow/layout_image.tcl > $(BUILD_DIR)/place/image.log 2>&1
+	test -s $@
+
+route-image: runs/route.png
+
+runs/route.png: $(BUILD_DIR)/route/dockage_wto.odb flow/layout_image.tcl
+	BUILD_DIR=$(BUILD_DIR) STAGE=route IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init flow/layout_image.tcl > $(BUILD_DIR)/route/image.log 2>&1
 	test -s $@
 
 check-floorplan: $(BUILD_DIR)/place/dockage_wto.odb
