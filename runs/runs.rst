@@ -45,9 +45,31 @@ the standard-cell area of the database after the stage, macros excluded.
      - not run
      - not run
      - 539,512 before placement repair
+   * - route-1
+     - 10 buses, placed database of place-10
+     - routing, fill, GDS
+     - +0.950 (sign-off)
+     - 0
+     - +0.008 (sign-off)
+     - 0
+     - router 0, sign-off DRC 0
+     - 649,530
+   * - route-2
+     - 10 buses, placed database of place-10
+     - routing, fill, GDS
+     - +0.743 (sign-off)
+     - 0
+     - -0.008 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC not run
+     - 654,169
 
 Records
 -------
+
+* *First routed layouts* (route-1, route-2): the sign-off command on the
+  first two routed databases, the netlist name clash it found, and what is
+  left for the ECO stage.
 
 * *Logic checks on the placed database*: structure, equivalence, crossings
   and gate-level simulation of place-10, and the bench check that they
