@@ -18,25 +18,33 @@ along the south edge, the logic in the channel between them).
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement; the
-clock tree, routing, GDS and the full sign-off run are open. Figures are from
-commit 32daed0 and the runs named (see `runs/runs.rst`).
+The design is **not signed off**. It has been placed, and two passes of the
+clock tree and routing reached a routed database and GDS, on which the
+sign-off command was run by checks (records in `runs/`). The clock-tree and
+routing scripts of commit d92c34b are the next pass after those runs; a
+whole `make signoff` from a clean checkout has not been run. Figures name
+their run (see `runs/runs.rst`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 10 ns at slow 1.08 V 125 C, derate 1.113 / 0.95 | WNS +1.040 ns, ideal clocks | place-10 |
-| hclk, aud_clk | 20 ns, 81.38 ns | WNS +5.8 ns, +4.5 ns, ideal clocks | place-10 |
-| SRAM read capture | captured beside each macro | slack +1.24 ns (tables), +3.5 ns (256-word) | place-10 |
-| hold, both aged corners | met | not run (no clock tree yet) | |
-| clock skew, core | at most 0.6 ns | not run | |
-| clock and data slew | 0.4 ns and 0.8 ns | data 0.71 ns worst after placement repair | place-10 |
-| frame interval | at most 2,048 cycles | 2,048 (`bench_frame_cycles`) | signoff bench |
-| planned size | about 30,000 logic cells | 27,441 at ten buses | synth at commit 32daed0 |
-| outline | 4:1, 52% utilization | 4066.66 x 1016.67 um die, 52.00% at the floorplan | place-10 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
-| bench | every run passes | 12 of 12 runs, signoff bench 17 of 17 items | signoff bench |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants caught | both pass; 29 of 30 and 18 of 20 caught, the three survivors explained in the verification plan | signoff coverage, mutants |
+| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | WNS +0.743 ns, every mode | route-2, sign-off slack |
+| hold, slow and fast | met | +0.076 ns slow; -0.008 ns fast at one endpoint (pending) | route-2, sign-off slack |
+| SRAM read capture | captured beside each macro | +1.24 ns (tables) at placement | place-10 |
+| core clock skew | at most 0.6 ns | 0.215 ns over registers (sign-off), 0.46 ns with SRAM pins (flow report) | route-2 |
+| clock slew | 0.4 ns every corner | 98 ps at typical (sign-off); own check not yet run | route-2 |
+| data slew | 0.8 ns | 1.053 ns worst, 37 pins over (pending) | route-2, sign-off electrical |
+| clock trunks on Metal4/Metal5 at double width | every trunk | routed with that rule; own layer report not yet run | |
+| frame interval | at most 2,048 cycles | 2,048 (`bench_frame_cycles`) | sign-off bench |
+| planned size | about 30,000 logic cells | 27,441 at ten buses | place-10 synthesis |
+| outline | exactly 4:1, 52% utilization | 4066.66 x 1016.67 um die; 52.00% at the floorplan, 54.96% routed (pending) | place-10, route-2 |
+| static IR drop | 3% per rail | 0.03% at 39.3 mW (workload) | route-2, sign-off ir |
+| DRC, LVS | clean | DRC 3 of 3, LVS 13 of 13 | route-1 |
+| structure, crossings, equivalence | pass | 7 of 7, 11 of 11, 6 of 6 | route-2 |
+| gate-level simulation | every run from random starts | 24 of 24 on the placed netlist | place-10 |
+| bench | every run passes | 12 of 12 runs, sign-off bench 17 of 17 | sign-off bench |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | both pass; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
+
+This is one flat level, so its own timing is the flat timing.
 
 ## Layout of the repository
 
@@ -75,6 +83,12 @@ platform under `$FLOW_HOME` (its RC settings).
 
 ## Open items
 
-* Clock tree, routing, fill, GDS and the whole sign-off run (first full pass).
-* The outline is the trial outline from the first synthesis; it is fixed
-  from the routed cell area at RTL freeze.
+The open items with their figures are listed in `signoff/pending`:
+
+* one fast-corner hold endpoint and 37 data-slew pins, for the ECO stage;
+* utilization of 54.96% on the routed layout; the outline is refitted from
+  the routed cell area at RTL freeze, which is not declared yet;
+* the project's clock, clock-layer and GDS checks, written and tried on
+  scratch layouts, not yet run on a layout of the committed flow;
+* a whole `make signoff` from a clean checkout, and its record in
+  `runs/signoff.csv`.
