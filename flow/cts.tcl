@@ -199,7 +199,7 @@ proc delay_early_branches {clock target step} {
 foreach clock {core_clk hclk aud_clk} {
   set arrivals [register_arrivals $clock]
   set target [lindex $arrivals [expr {[llength $arrivals] * 99 / 100}]]
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     set inserted [delay_early_branches $clock $target 0.1]
     puts [format "%s round %d: %d delay buffers for a target of %.3f ns" $clock $round $inserted $target]
     if {$inserted == 0} {
@@ -212,11 +212,10 @@ foreach clock {core_clk hclk aud_clk} {
 
 log_skew balanced
 
-# SRAM clocks ahead of the registers, within the skew window: each SRAM gets
-# its own buffer beside its clock pin, fed from the ungated branch near it
-# whose arrival comes closest to the wanted one
-# the routed tree came out about 0.1 ns wider than estimated here, so the
-# window is planned 0.15 ns short of the 0.6 ns limit
+# SRAM clocks ahead of the registers, inside the 0.6 ns skew window: each SRAM
+# gets a buffer of its own, fed from the ungated branch whose arrival plus the
+# new buffer comes closest to the wanted one. The routed tree came out about
+# 0.15 ns wider than estimated here, so the window is planned that much short.
 set skew_window 0.45
 set arrivals [register_arrivals core_clk]
 set registers_early [lindex $arrivals 0]
@@ -251,7 +250,7 @@ foreach {iterm net} $sram_clocks {
     $iterm connect [dict get $sram_nets [$inst getName]]
     continue
   }
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$iterm getAvgXY] -> pin_x pin_y
   set best ""
   set best_error 1e9
   foreach driver $branches {
@@ -343,6 +342,10 @@ file rename -force $build_dir/cts/figures.rpt $build_dir/cts/figures_tree.rpt
 
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# hold cells go in at the driver, and a weak delay cell can then drive the
+# whole wire
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

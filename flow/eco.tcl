@@ -17,7 +17,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-read_extracted_parasitics eco
+# the routing stage's extracted parasitics; extracting here would drop the
+# router's patches from the database, and the detailed router then stops on
+# the non-orthogonal wires left behind (DRT-1010)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route/$corner.spef
+}
 report_stage eco
 file rename -force $build_dir/eco/figures.rpt $build_dir/eco/figures_before.rpt
 

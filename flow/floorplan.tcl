@@ -29,22 +29,19 @@ if {[llength $synth_buffers] > 0} {
 repair_tie_fanout -separation 10 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 10 [get_lib_pins sg13g2_tiehi/L_HI]
 
-# area after scan replacement
-set cell_area 0.0
+# macro area
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
-  if {$twin ne "NULL"} {
-    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-  }
-  set cell_area [expr {$cell_area + $area}]
 }
+
+# The outline was fixed at RTL freeze from the standard-cell area of the first
+# routed pass (run route-5, fill excluded). The scan netlist's area had grown
+# by a fifth through the clock tree, repair and antenna diodes.
+set cell_area 662417.0
 
 # outline: die 4:1, core inside the ring on the site and row grid
 set utilization 0.52
@@ -223,7 +220,7 @@ set report [open $build_dir/floorplan/floorplan.rpt w]
 puts $report [format "die              %.3f x %.3f um (%.4f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "core             %.3f x %.3f um at (%.2f, %.2f)" $core_width $core_height $core_x0 $core_y0]
 puts $report [format "core area        %.0f um2" $core_area]
-puts $report [format "cell area        %.0f um2 (scan flops counted)" $cell_area]
+puts $report [format "cell area        %.0f um2 (routed, run route-5)" $cell_area]
 puts $report [format "macro area       %.0f um2" $macro_area]
 puts $report [format "utilization      %.2f %% (target %.0f %%)" [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $utilization}]]
 foreach inst [concat $north $south] {

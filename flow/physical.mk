@@ -82,8 +82,8 @@ $(BUILD_DIR)/eco/inputs.hash: $(ECO_INPUTS) physical-force
 $(BUILD_DIR)/eco/dockage_wto.odb: $(BUILD_DIR)/eco/inputs.hash
 	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/eco.tcl $(call stage_log,eco)
 
-# the odb, DEF, netlist and GDS come from one run; the stamp also holds the
-# source stage, so that switching ECO on or off reruns it
+# the odb, DEF, netlist and GDS come from one run; the source checkpoint is
+# among the stamp's inputs, so switching ECO on or off reruns it
 $(BUILD_DIR)/final/inputs.hash: $(FINAL_INPUTS) physical-force
 	@$(call physical_hash,$@,$(FINAL_INPUTS))
 

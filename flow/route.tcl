@@ -40,13 +40,16 @@ if {$setup < -0.5 || $hold < -0.3} {
   error [format "global route: setup %.3f ns, hold %.3f ns; stopped before detailed routing" $setup $hold]
 }
 
-# The wires' own layers make the slews worse than the placement estimate did,
-# and the extracted parasitics worse again; slew and hold are repaired here
-# with margins for that step.
+# Slew and hold are repaired here with margins for the step to extracted
+# parasitics: a long Metal5 net among the buses over the SRAMs extracted with
+# up to 60% more slew than its global-route estimate. Slew is repaired again
+# after hold, whose delay cells go in at the driver and can then drive the
+# whole wire.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.08
+repair_design -slew_margin 35 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -57,9 +60,11 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $build_dir/route/antennas_global.rpt
 
 detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
-check_antennas -report_file $build_dir/route/antennas_detailed.rpt
 
-# antennas that only the detailed wires show
+# antennas that only the detailed wires show; the checker keeps writing to
+# its last report file, so the first report is moved aside
+check_antennas -verbose -report_file $build_dir/route/antennas_check.rpt
+file rename -force $build_dir/route/antennas_check.rpt $build_dir/route/antennas_detailed.rpt
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp
   detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1

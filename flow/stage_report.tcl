@@ -23,7 +23,6 @@ proc macro_names {} {
 
 proc design_utilization {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -93,13 +92,14 @@ proc report_stage {stage} {
 
   # read capture and inputs of every SRAM
   puts $report ""
-  puts $report [format "%-22s %8s %8s %8s %8s" macro read_ns input_ns hold_slow hold_fast]
+  puts $report [format "%-22s %8s %8s %8s %8s %8s" macro clock_ns read_ns input_ns hold_slow hold_fast]
   foreach name [macro_names] {
     set read [worst_slack slow max -through [get_pins $name/*_DOUT*]]
     set input [worst_slack slow max -to [get_pins $name/*]]
     set hold_slow [worst_slack slow min -to [get_pins $name/*]]
     set hold_fast [worst_slack fast min -to [get_pins $name/*]]
-    puts $report [format "%-22s %8.3f %8.3f %8.3f %8.3f" $name $read $input $hold_slow $hold_fast]
+    set clock [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    puts $report [format "%-22s %8.3f %8.3f %8.3f %8.3f %8.3f" $name $clock $read $input $hold_slow $hold_fast]
   }
 
   puts $report ""
