@@ -50,9 +50,12 @@ check-place: $(PLACE_ODB)
 
 # the whole sign-off: the command on the final layout, then the project's own
 # checks; every failure is reported and the target fails
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 signoff: all
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
