@@ -63,9 +63,42 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC not run
      - 654,169
+   * - route-3
+     - 10 buses, placed database of place-10
+     - routing, fill
+     - +0.561 (flow, extracted)
+     - 0
+     - -0.022 fast (flow, extracted)
+     - 0
+     - router 0, sign-off DRC not run
+     - not recorded
+   * - route-4
+     - 10 buses, placed database of place-10
+     - routing, fill
+     - +0.701 (flow, extracted)
+     - 0
+     - +0.021 fast (flow, extracted)
+     - 0
+     - router 0, sign-off DRC not run
+     - not recorded
+   * - route-5
+     - 10 buses, placed database of place-10, flow of commit d73a8b6
+     - routing, fill, GDS
+     - +0.804 (sign-off)
+     - 0
+     - +0.072 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean
+     - 662,417
 
 Records
 -------
+
+* *Clock tree: SRAM clocks and skew*: the stock tree's faults and the
+  balancing, SRAM clock and gate-enable fixes of the clock-tree stage.
+* *Routing: slew after extraction* (route-1 to route-5): the fitted layer
+  parasitics, the slew margins and the repair after hold that cleared the
+  extracted slew violations.
 
 * *First routed layouts* (route-1, route-2): the sign-off command on the
   first two routed databases, the netlist name clash it found, and what is
