@@ -5,6 +5,7 @@ PYTHON ?= /usr/bin/python3
 # here too; another value is only for trial synthesis
 NUM_BUSES ?= $(shell sed -n 's/^ *parameter NUM_BUSES = \([0-9]*\).*/\1/p' rtl/$(DESIGN).v)
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 # sources
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
