@@ -32,7 +32,7 @@ at fast).
 Placement in the chip
 ---------------------
 
-The die is exactly 4:1, about 4.07 by 1.02 mm at the trial outline. The long
+The die is exactly 4:1, 4181.94 by 1045.49 um. The long
 edges abut the audio DSP to the north and the vehicle-network controller to
 the south and carry no signal pins. All signal pins are on Metal3 on the
 west and east edges.

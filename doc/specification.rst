@@ -740,26 +740,27 @@ Floorplan
 ---------
 
 The die is exactly 4:1 with its long edges north and south. Its size
-follows from the standard-cell area after scan replacement and the macro
-area at 52% utilization, where utilization is standard cells plus macros
-over the core area, without fill. The core is inset by 20.16 um east and
-west and 22.68 um south, and the north margin takes the rounding to the
+follows from the routed standard-cell area of the first full pass and the
+macro area at 52% utilization, where utilization is standard cells plus
+macros over the core area, without fill. The core is inset by 20.16 um east
+and west and 22.68 um south, and the north margin takes the rounding to the
 4:1 die. Both leave room for the power ring.
 
 =============================  ===================================
-item                           value (trial outline, ten buses)
+item                           value (frozen outline, ten buses)
 =============================  ===================================
-standard cells after scan      539,512 um2
+standard cells, routed         662,417 um2 (run route-5)
 macros                         1,478,595 um2
-core                           4026.24 x 963.90 um at (20.16, 22.68)
-die                            4066.66 x 1016.67 um
-utilization at the floorplan   52.00%
+core                           4141.44 x 994.14 um at (20.16, 22.68)
+die                            4181.94 x 1045.49 um
+utilization, planned           52.00%
 =============================  ===================================
 
-The outline is a trial outline. It is fixed once at RTL freeze from the
-routed cell area of the first full pass, so that the final layout lands on
-52%. Macros take 38% of the core, so every 0.039 mm2 of cells is one point
-of utilization.
+The outline was fixed at RTL freeze. The trial outline before it came from
+the standard-cell area after scan replacement (539,512 um2, die 4066.66 x
+1016.67 um), and the clock tree, repair and antenna diodes then added about
+a fifth to that area. Macros take 36% of the core, so every 0.041 mm2 of
+cells is one point of utilization.
 
 The four table SRAMs line the north edge of the core, flush with it, in the
 order ``u_table_e0``, ``u_table_e1``, ``u_table_o0``, ``u_table_o1`` from

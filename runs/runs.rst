@@ -90,9 +90,22 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC 0, LVS clean
      - 662,417
+   * - release-1
+     - 10 buses, commit 454d950 from a clean checkout, refitted outline
+     - final layout, views, whole sign-off
+     - +0.865 (sign-off)
+     - 0
+     - +0.032 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean
+     - 663,252
 
 Records
 -------
+
+* *Whole sign-off from a clean checkout* (release-1): ``make signoff`` on
+  the refitted outline, SIGNOFF PASS, and the own checks with the
+  clock-layer report that failed.
 
 * *Clock tree: SRAM clocks and skew*: the stock tree's faults and the
   balancing, SRAM clock and gate-enable fixes of the clock-tree stage.

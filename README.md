@@ -10,41 +10,56 @@ to 48 kHz, and the samples leave on a valid/ready stream on the audio clock.
 Software configures the block over AHB-Lite. Eight SRAMs hold the tables,
 two pages of voice parameters, the phases and the decimator's delay lines.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
 
-The picture is the placed design of run place-10, drawn by `make place-image`
-(table SRAMs along the north edge, parameter, phase and delay-line SRAMs
-along the south edge, the logic in the channel between them).
+The picture is the routed design of run release-1, drawn by
+`make route-image` (table SRAMs along the north edge, parameter, phase and
+delay-line SRAMs along the south edge, the logic in the channel between
+them, Metal5 in red).
 
 ## Targets and results
 
-The design is **not signed off**. It has been placed, and two passes of the
-clock tree and routing reached a routed database and GDS, on which the
-sign-off command was run by checks (records in `runs/`). The clock-tree and
-routing scripts of commit d92c34b are the next pass after those runs; a
-whole `make signoff` from a clean checkout has not been run. Figures name
-their run (see `runs/runs.rst`).
+The sign-off command gives **SIGNOFF PASS** on the layout of run release-1,
+a whole `make signoff` from a clean checkout of commit 454d950 (record in
+`runs/release_1.rst`, figures in `runs/signoff.csv`). The design is **not
+signed off** as a whole, because one of the project's own checks fails: the
+clock-layer report finds trunk segments off Metal4 and Metal5 (see Open
+items). Every figure below comes from release-1 unless the run column says
+otherwise. This is one flat level, so its own timing is the flat timing.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | WNS +0.743 ns, every mode | route-2, sign-off slack |
-| hold, slow and fast | met | +0.076 ns slow; -0.008 ns fast at one endpoint (pending) | route-2, sign-off slack |
-| SRAM read capture | captured beside each macro | +1.24 ns (tables) at placement | place-10 |
-| core clock skew | at most 0.6 ns | 0.215 ns over registers (sign-off), 0.46 ns with SRAM pins (flow report) | route-2 |
-| clock slew | 0.4 ns every corner | 98 ps at typical (sign-off); own check not yet run | route-2 |
-| data slew | 0.8 ns | 1.053 ns worst, 37 pins over (pending) | route-2, sign-off electrical |
-| clock trunks on Metal4/Metal5 at double width | every trunk | routed with that rule; own layer report not yet run | |
+| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | func +0.865 ns, shift +3.094 ns; typical +4.406 ns, fast +6.197 ns | sign-off slack |
+| hold, slow and fast | met in both modes | slow +0.291 ns, fast +0.032 ns (func and shift) | sign-off slack |
+| core clock skew | at most 0.6 ns over every sink, SRAM clock pins included | 0.515 ns slow, 0.255 ns fast, both modes | `make check-clocks` |
+| clock slew | at most 0.4 ns at every tree pin | 0.241 ns slow, 0.162 ns fast (8,069 pins); 82 ps at typical in sign-off | `make check-clocks`, sign-off clocks |
+| clock trunks on Metal4/Metal5 at double width | every non-leaf clock net | **fails**: 830 segments on 403 of 710 trunk nets below Metal4 (pending) | `make check-clock-layers` |
+| data slew | 0.8 ns | 0 pins over; worst 0.526 ns at an SRAM address pin (its own limit 0.595 ns) | sign-off electrical |
 | frame interval | at most 2,048 cycles | 2,048 (`bench_frame_cycles`) | sign-off bench |
-| planned size | about 30,000 logic cells | 27,441 at ten buses | place-10 synthesis |
-| outline | exactly 4:1, 52% utilization | 4066.66 x 1016.67 um die; 52.00% at the floorplan, 54.96% routed (pending) | place-10, route-2 |
-| static IR drop | 3% per rail | 0.03% at 39.3 mW (workload) | route-2, sign-off ir |
-| DRC, LVS | clean | DRC 3 of 3, LVS 13 of 13 | route-1 |
-| structure, crossings, equivalence | pass | 7 of 7, 11 of 11, 6 of 6 | route-2 |
-| gate-level simulation | every run from random starts | 24 of 24 on the placed netlist | place-10 |
+| planned size | about 30,000 logic cells | 27,453 logic cells; 40,151 cells placed and routed | sign-off size, `make check-utilization` |
+| outline | exactly 4:1, 52% utilization | die 4181.94 x 1045.49 um, core 4141.44 x 994.14 um; 52.02% | `make check-utilization` |
+| routed standard-cell area | basis of the frozen outline | 662,417 um2 on the trial outline (route-5); 663,252 um2 on the frozen one | `runs/runs.rst` |
+| static IR drop | 3% per rail, fed from the TopMetal1 pins | VDD 0.027%, VSS 0.034% at 39.68 mW (workload, typical) | sign-off ir, power |
+| DRC, LVS | clean | 0 markers (3 of 3), 13 of 13 | sign-off drc, lvs |
+| TopMetal2 | none in the block | no shape, TM2.bR 0 markers | `make check-gds` |
+| scan | every flop in a chain, chains by domain | 10 chains, 4,678 flops, all shift | `make check-scan` |
+| reset | no unknown control output after reset | 0 unknown in 30 samples | `make check-reset` |
+| structure, crossings, equivalence | pass | 7 of 7, 11 of 11, 6 of 6 | sign-off |
+| gate-level simulation | every run from random starts | 12 runs each on the synthesized and the final netlist, from three random SRAM starts and all ones | sign-off gatesim |
 | bench | every run passes | 12 of 12 runs, sign-off bench 17 of 17 | sign-off bench |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | both pass; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
 
-This is one flat level, so its own timing is the flat timing.
+The equivalence check passed with a note that 184 of 16,350 compare points
+(in the decimator's multipliers) rest on 20,000 random cycles, not on a
+proof. The lock check was not applicable in the clean clone, which had no
+locked limits beside it; in the repository it passes.
+
+## RTL freeze
+
+The RTL is frozen as of commit 32daed0, the last change to `rtl/` and
+`design.json`, and the freeze was declared with commit d73a8b6, which fixed
+the outline from the routed cell area of route-5. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -85,10 +100,9 @@ platform under `$FLOW_HOME` (its RC settings).
 
 The open items with their figures are listed in `signoff/pending`:
 
-* one fast-corner hold endpoint and 37 data-slew pins, for the ECO stage;
-* utilization of 54.96% on the routed layout; the outline is refitted from
-  the routed cell area at RTL freeze, which is not declared yet;
-* the project's clock, clock-layer and GDS checks, written and tried on
-  scratch layouts, not yet run on a layout of the committed flow;
-* a whole `make signoff` from a clean checkout, and its record in
-  `runs/signoff.csv`.
+* the clock-layer report (`make check-clock-layers`) fails on 830 wire
+  segments of 403 clock trunk nets that lie on Metal2 or Metal3 beyond the
+  2 um allowed for pin access. Most are 2 to 7 um jogs at buffer and
+  clock-gate pins where no Metal4 track was free over the pin; 63 are longer
+  than 8 um, the longest 80.64 um on Metal3 beside the south SRAM row. Every
+  Metal4 and Metal5 segment of the trunks is at double width.
