@@ -118,7 +118,8 @@ First review
      - moderate
      - Trial outline from the netlist after scan replacement, fixed once at
        RTL freeze from the routed cell area of the first full pass.
-     - floorplan check in CI; utilization on the final layout
+     - floorplan check in CI; utilization on the final layout (52.02% in
+       run release-1)
    * - R13
      - The plan budgeted 0.85 ns of macro input hold, but data and mask
        pins need 1.05 ns slow and 0.41 ns fast.
