@@ -99,9 +99,31 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC 0, LVS clean
      - 663,252
+   * - layers-1
+     - clock-tree database of release-1, trunk re-route step (one pass)
+     - routing, fill
+     - +0.600 (flow, extracted)
+     - 0
+     - +0.005 fast (flow, extracted)
+     - 0
+     - router 0, sign-off not run
+     - not recorded
+   * - layers-2
+     - clock-tree database of release-1, trunk re-route step (two passes)
+     - routing, fill, final
+     - +0.600 (flow, extracted)
+     - 0
+     - +0.005 fast (flow, extracted)
+     - 0
+     - router 0, sign-off not run
+     - not recorded
 
 Records
 -------
+
+* *Clock trunks below Metal4* (layers-1, layers-2): the three causes of the
+  failing clock-layer report and the re-route step that was tried and not
+  taken into the flow.
 
 * *Whole sign-off from a clean checkout* (release-1): ``make signoff`` on
   the refitted outline, SIGNOFF PASS, and the own checks with the

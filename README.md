@@ -115,4 +115,7 @@ The open items with their figures are listed in `signoff/pending`:
   2 um allowed for pin access. Most are 2 to 7 um jogs at buffer and
   clock-gate pins where no Metal4 track was free over the pin; 63 are longer
   than 8 um, the longest 80.64 um on Metal3 beside the south SRAM row. Every
-  Metal4 and Metal5 segment of the trunks is at double width.
+  Metal4 and Metal5 segment of the trunks is at double width. A step that
+  re-routes the failing trunks with tighter guides reached 547 at best (run
+  layers-2, not signed off) and was not taken into the flow; the causes and
+  the trials are in `runs/clock_layers.rst`.
