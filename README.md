@@ -15,7 +15,7 @@ two pages of voice parameters, the phases and the decimator's delay lines.
 The picture is the routed design of run release-1, drawn by
 `make route-image` (table SRAMs along the north edge, parameter, phase and
 delay-line SRAMs along the south edge, the logic in the channel between
-them, Metal5 in red).
+them).
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ a whole `make signoff` from a clean checkout of commit 454d950 (record in
 `runs/release_1.rst`, figures in `runs/signoff.csv`). The design is **not
 signed off** as a whole, because one of the project's own checks fails: the
 clock-layer report finds trunk segments off Metal4 and Metal5 (see Open
-items). Every figure below comes from release-1 unless the run column says
-otherwise. This is one flat level, so its own timing is the flat timing.
+items). Every figure below comes from release-1 unless its source names another
+run. This is one flat level, so its own timing is the flat timing.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -36,7 +36,7 @@ otherwise. This is one flat level, so its own timing is the flat timing.
 | clock trunks on Metal4/Metal5 at double width | every non-leaf clock net | **fails**: 830 segments on 403 of 710 trunk nets below Metal4 (pending) | `make check-clock-layers` |
 | data slew | 0.8 ns | 0 pins over; worst 0.526 ns at an SRAM address pin (its own limit 0.595 ns) | sign-off electrical |
 | frame interval | at most 2,048 cycles | 2,048 (`bench_frame_cycles`) | sign-off bench |
-| planned size | about 30,000 logic cells | 27,453 logic cells; 40,151 cells placed and routed | sign-off size, `make check-utilization` |
+| planned size | about 30,000 logic cells | 27,441 logic cells (buffers and ties aside); 40,151 cells placed and routed | sign-off size, `make check-utilization` |
 | outline | exactly 4:1, 52% utilization | die 4181.94 x 1045.49 um, core 4141.44 x 994.14 um; 52.02% | `make check-utilization` |
 | routed standard-cell area | basis of the frozen outline | 662,417 um2 on the trial outline (route-5); 663,252 um2 on the frozen one | `runs/runs.rst` |
 | static IR drop | 3% per rail, fed from the TopMetal1 pins | VDD 0.027%, VSS 0.034% at 39.68 mW (workload, typical) | sign-off ir, power |
@@ -47,7 +47,7 @@ otherwise. This is one flat level, so its own timing is the flat timing.
 | structure, crossings, equivalence | pass | 7 of 7, 11 of 11, 6 of 6 | sign-off |
 | gate-level simulation | every run from random starts | 12 runs each on the synthesized and the final netlist, from three random SRAM starts and all ones | sign-off gatesim |
 | bench | every run passes | 12 of 12 runs, sign-off bench 17 of 17 | sign-off bench |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | both pass; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | lines 99.9%, branches 98.7%; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
 
 The equivalence check passed with a note that 184 of 16,350 compare points
 (in the decimator's multipliers) rest on 20,000 random cycles, not on a
