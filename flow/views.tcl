@@ -41,10 +41,11 @@ switch $view {
     write_spef $views_dir/dockage_wto_$corner.spef
   }
   sdc {
+    set mode $::env(MODE)
     read_corner slow
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
-    write_sdc -no_timestamp $views_dir/dockage_wto.sdc
+    read_sdc constraints/$mode.sdc
+    write_sdc -no_timestamp $views_dir/[dict get {func dockage_wto.sdc shift dockage_wto_shift.sdc} $mode]
   }
   liberty {
     set corner $::env(CORNER)
