@@ -26,6 +26,9 @@ proc read_corner {corner} {
 switch $view {
   abstract {
     read_db $database
+    foreach port {core_clk hclk aud_clk} {
+      [[ord::get_db_block] findBTerm $port] setSigType CLOCK
+    }
     write_abstract_lef -bloat_occupied_layers $views_dir/dockage_wto.lef
     write_verilog $views_dir/dockage_wto.v
   }
@@ -51,7 +54,40 @@ switch $view {
     set corner $::env(CORNER)
     read_corner $corner
     read_sdc $views_dir/dockage_wto_model.sdc
-    write_timing_model -library_name dockage_wto_$corner -cell_name dockage_wto $views_dir/dockage_wto_$corner.lib
+    set model $views_dir/dockage_wto_$corner.lib
+    write_timing_model -library_name dockage_wto_$corner -cell_name dockage_wto $model
+
+    # write_timing_model gives the supply pins as signal inputs, which a
+    # chip netlist leaves open, so they are rewritten as pg_pins
+    set stream [open $model]
+    set text [read $stream]
+    close $stream
+    set supplies {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set type [$bterm getSigType]
+      if {$type in {POWER GROUND}} {
+        dict set supplies [$bterm getName] [dict get {POWER primary_power GROUND primary_ground} $type]
+      }
+    }
+    set voltage [dict get {slow 1.08 fast 1.32} $corner]
+    set map {}
+    dict for {name type} $supplies {
+      set pin "\n    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+      set pg "\n    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }"
+      if {[string first $pin $text] < 0} {
+        error "no supply pin $name in $model"
+      }
+      set text [string map [list $pin $pg] $text]
+      append map "  voltage_map($name, [expr {$type eq "primary_power" ? $voltage : 0.0}]);\n"
+    }
+    set units "  voltage_unit                   : \"1v\";\n"
+    if {[string first $units $text] < 0} {
+      error "no voltage unit in $model"
+    }
+    set text [string map [list $units "$units$map"] $text]
+    set stream [open $model w]
+    puts -nonewline $stream $text
+    close $stream
   }
   default {
     error "unknown view $view"
