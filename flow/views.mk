@@ -57,3 +57,46 @@ $(VIEWS_DIR)/clock_trunks.rpt: $(VIEWS_ODB) scripts/clock_layers.tcl
 	  grep -q -E '^[0-9]+ trunk nets, [0-9]+ leaf nets' $@.new || { echo "clock trunk report: no trunk count, see $@.new"; exit 1; }; \
 	  echo "clock trunk report: $$summary"
 	mv $@.new $@
+
+# read-back of the views as the chip reads them: pins of the LEF, the
+# Liberty models and the netlist, each mode's constraints on the netlist and
+# parasitics, and the models' port timing against flat timing. A session
+# passes on exit 0 with its PASS line and no warning or error in its log.
+READBACK_DIR = $(BUILD_DIR)/readback
+READBACK_CASES = func:slow func:fast shift:slow shift:fast
+STA ?= sta
+VIEW_FILES = $(VIEWS_DIR)/dockage_wto.lef $(VIEWS_DIR)/dockage_wto.v \
+             $(VIEWS_DIR)/dockage_wto.sdc $(VIEWS_DIR)/dockage_wto_shift.sdc \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef $(VIEWS_DIR)/dockage_wto_$(corner).lib)
+READBACK_SCRIPTS = scripts/views_readback.tcl scripts/views_sdc.tcl scripts/views_flat.tcl scripts/views_compare.py
+
+.PHONY: check-views
+
+check-views: $(VIEW_FILES) $(BUILD_DIR)/final/dockage_wto.def $(READBACK_SCRIPTS)
+	@mkdir -p $(READBACK_DIR); failed=0; \
+	session() { \
+	  name=$$1; shift; log=$(READBACK_DIR)/$$name.log; \
+	  timeout $(VIEW_TIMEOUT) env "$$@" > $$log 2>&1; status=$$?; \
+	  grep -i -E '^(FAIL|LEF|netlist|Liberty|clocks|worst|\[?warning|\[?error)' $$log | head -40; \
+	  if [ $$status -ne 0 ] || ! tail -1 $$log | grep -q -E '^views_[a-z]+.*: PASS'; then \
+	    tail -1 $$log; echo "check-views: $$name failed (exit $$status), see $$log"; failed=1; \
+	  elif grep -q -i -E '^\[?(warning|error)' $$log; then \
+	    echo "check-views: $$name left the warnings above, see $$log"; failed=1; \
+	  else tail -1 $$log; fi; \
+	}; \
+	session readback BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -exit scripts/views_readback.tcl; \
+	for case in $(READBACK_CASES); do \
+	  mode=$${case%:*}; corner=$${case#*:}; \
+	  session sdc_$${mode}_$$corner MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    $(STA) -threads $${THREADS:-4} -exit scripts/views_sdc.tcl; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  session flat_$$corner CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) OUTPUT=$(READBACK_DIR)/flat_$$corner.txt \
+	    $(STA) -threads $${THREADS:-4} -exit scripts/views_flat.tcl; \
+	done; \
+	session compare $(PYTHON) scripts/views_compare.py --corners $(VIEW_CORNERS) \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/dockage_wto_$(corner).lib) \
+	  --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(READBACK_DIR)/flat_$(corner).txt) \
+	  --sdc $(VIEWS_DIR)/dockage_wto.sdc --output $(READBACK_DIR)/liberty_vs_flat.rst --arcs $(READBACK_DIR)/liberty_vs_flat.arcs; \
+	test -s $(READBACK_DIR)/liberty_vs_flat.rst && cat $(READBACK_DIR)/liberty_vs_flat.rst; \
+	test $$failed -eq 0
