@@ -70,7 +70,7 @@ VIEW_FILES = $(VIEWS_DIR)/dockage_wto.lef $(VIEWS_DIR)/dockage_wto.v \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef $(VIEWS_DIR)/dockage_wto_$(corner).lib)
 READBACK_SCRIPTS = scripts/views_readback.tcl scripts/views_sdc.tcl scripts/views_flat.tcl scripts/views_compare.py
 
-.PHONY: check-views
+.PHONY: check-views integration-tables
 
 check-views: $(VIEW_FILES) $(BUILD_DIR)/final/dockage_wto.def $(READBACK_SCRIPTS)
 	@mkdir -p $(READBACK_DIR); failed=0; \
@@ -100,3 +100,13 @@ check-views: $(VIEW_FILES) $(BUILD_DIR)/final/dockage_wto.def $(READBACK_SCRIPTS
 	  --sdc $(VIEWS_DIR)/dockage_wto.sdc --output $(READBACK_DIR)/liberty_vs_flat.rst --arcs $(READBACK_DIR)/liberty_vs_flat.arcs; \
 	test -s $(READBACK_DIR)/liberty_vs_flat.rst && cat $(READBACK_DIR)/liberty_vs_flat.rst; \
 	test $$failed -eq 0
+
+# tables of the integration notes, from the final database
+integration-tables: $(VIEWS_ODB) $(VIEWS_DIR)/dockage_wto.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef) \
+                    scripts/views_pins.tcl scripts/views_latency.tcl
+	@mkdir -p $(READBACK_DIR)
+	@set -o pipefail; BUILD_DIR=$(BUILD_DIR) ODB=$(VIEWS_ODB) timeout $(VIEW_TIMEOUT) $(OPENROAD) -no_init -exit scripts/views_pins.tcl 2>&1 \
+	  | grep -v -E '^(OpenROAD|Features|This program|Components|\[INFO)' | tee $(READBACK_DIR)/pins.rst
+	@set -o pipefail; BUILD_DIR=$(BUILD_DIR) ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) timeout $(VIEW_TIMEOUT) $(OPENROAD) -no_init -exit scripts/views_latency.tcl 2>&1 \
+	  | grep -v -E '^(OpenROAD|Features|This program|Components|\[INFO)' | tee $(READBACK_DIR)/latency.rst
+	@tail -1 $(READBACK_DIR)/pins.rst | grep -q '^views_pins: [0-9]' && tail -1 $(READBACK_DIR)/latency.rst | grep -q '^views_latency: PASS'
