@@ -2,72 +2,195 @@ Dockage-WTO integration notes
 =============================
 
 Dockage-WTO is delivered as one hardened block, ``dockage_wto``, for the
-SoC top on IHP SG13G2. These notes give what the chip team needs to place,
-connect, time and test it. The ports and registers are in the interface
-description (*Dockage-WTO interface*) and the behaviour in the specification
-(*Dockage-WTO specification*).
+SoC top on IHP SG13G2. The chip places it as a hard macro between the audio
+DSP and the vehicle-network controller, feeds its supplies on TopMetal1 and
+connects its signals on Metal3 at the two short edges. The ports and
+registers are described in *Dockage-WTO interface* and the behaviour in
+*Dockage-WTO specification*.
+
+Every figure in these notes comes from run release-1, the routed layout on
+which the sign-off command passed, unless another run is named. Tables that
+a script wrote name the script.
 
 Hand-off views
 --------------
 
-Every view is a make output of the block's repository. None is committed.
+Every view is a make output of the block's repository, written from the
+final database. None is committed.
 
-================================  ============================  =========================================
-view                              make target                   file under ``build/``
-================================  ============================  =========================================
-layout                            ``make final``                ``final/dockage_wto.gds``
-abstract                          ``make views``                ``views/dockage_wto.lef``
-netlist                           ``make views``                ``views/dockage_wto.v``
-timing models, slow and fast      ``make views``                ``views/dockage_wto_slow.lib``, ``_fast.lib``
-parasitics, slow and fast         ``make views``                ``views/dockage_wto_slow.spef``, ``_fast.spef``
-constraints with the derate       ``make views``                ``views/dockage_wto.sdc``
-================================  ============================  =========================================
+=====================================  ==================  ===================================================
+view                                   make target         file under ``build/``
+=====================================  ==================  ===================================================
+layout                                 ``make final``      ``final/dockage_wto.gds``
+abstract                               ``make views``      ``views/dockage_wto.lef``
+netlist                                ``make views``      ``views/dockage_wto.v``
+timing models, slow and fast           ``make views``      ``views/dockage_wto_slow.lib``, ``_fast.lib``
+parasitics, slow and fast              ``make views``      ``views/dockage_wto_slow.spef``, ``_fast.spef``
+constraints, functional mode           ``make views``      ``views/dockage_wto.sdc``
+constraints, shift mode                ``make views``      ``views/dockage_wto_shift.sdc``
+clock-trunk report                     ``make views``      ``views/clock_trunks.rpt``
+=====================================  ==================  ===================================================
 
-The timing models are written one corner per session, from constraints
-without driving cells, so that the fast model carries the fast
-clock-to-output. The parasitics are extracted with the kit's rules, scaled
-as the sign-off extraction scales them (capacitance 1.12 at slow and 0.88
-at fast).
+The constraints are written as the timer read them on the final layout. They
+hold the clocks, the mode's case values, the derate, the uncertainties, the
+port drivers and loads, and the port budgets measured from this layout's
+clock arrival. The parasitics are extracted with the kit's rules and scaled
+as the sign-off extraction scales them (capacitance 1.12 at slow and 0.88 at
+fast). The timing models are written in the functional mode, one corner per
+session, from the functional constraints without driving cells, and their
+supply pins are pg_pins. The clock-trunk report is the whole output of the
+clock-layer check on the final database. It is written even when it lists
+failures (see *Known limits*).
 
-Placement in the chip
----------------------
+``make check-views`` reads every view back as the chip would (see *Reading
+the views back*). ``make integration-tables`` writes the pin, supply and
+clock tables of these notes from the final database.
 
-The die is exactly 4:1, 4181.94 by 1045.49 um. The long
-edges abut the audio DSP to the north and the vehicle-network controller to
-the south and carry no signal pins. All signal pins are on Metal3 on the
-west and east edges.
+Placement
+---------
 
-=====  ==================================================================
-edge   pins
-=====  ==================================================================
-west   ``core_clk``, ``hclk``, all three resets, the AHB port, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
-east   ``aud_clk`` and the audio port
-=====  ==================================================================
+The block is 4181.94 by 1045.485 um, exactly 4:1, with its origin at the
+south-west corner. The LEF size and the die of the final layout agree. The
+long edges abut the audio DSP to the north and the vehicle-network
+controller to the south and carry no signal pin. Of the 149 signal pins, 117
+are on the west edge and 32 on the east edge. Every one is a 0.30 by 1.00 um
+Metal3 shape at the edge, on a 2.52 um pitch, centred on the logic channel
+between the SRAM rows.
 
-Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1
-stripes, 4 um wide at a 50.4 um pitch over the whole die, and the chip's
-TopMetal2 straps join them. The block contains no TopMetal2, so TopMetal2
-belongs to the chip over the whole block, subject to the kit's rule TM2.bR
-(5 um between TopMetal2 lines where one is wider than 5 um and they run side
-by side for over 50 um).
+The table below was written by ``scripts/views_pins.tcl`` from the final
+database of release-1. Positions are pin centres, measured along the edge
+from the south-west corner.
+
+====  ==================  =========  ======  =====  =========  =======  ===========
+edge  pins                direction  layer   count  from (um)  to (um)  shape (um)
+====  ==================  =========  ======  =====  =========  =======  ===========
+west  ``scan_out[9:0]``   output     Metal3  10     273.84     296.52   0.30 x 1.00
+west  ``hrdata[31:0]``    output     Metal3  32     299.04     377.16   0.30 x 1.00
+west  ``hreadyout``       output     Metal3  1      379.68     379.68   0.30 x 1.00
+west  ``hresp``           output     Metal3  1      382.20     382.20   0.30 x 1.00
+west  ``core_clk``        input      Metal3  1      384.72     384.72   0.30 x 1.00
+west  ``core_rst_n``      input      Metal3  1      387.24     387.24   0.30 x 1.00
+west  ``aud_rst_n``       input      Metal3  1      389.76     389.76   0.30 x 1.00
+west  ``hclk``            input      Metal3  1      392.28     392.28   0.30 x 1.00
+west  ``hresetn``         input      Metal3  1      394.80     394.80   0.30 x 1.00
+west  ``haddr[15:0]``     input      Metal3  16     397.32     435.12   0.30 x 1.00
+west  ``hready``          input      Metal3  1      437.64     437.64   0.30 x 1.00
+west  ``hsel``            input      Metal3  1      440.16     440.16   0.30 x 1.00
+west  ``hsize[2:0]``      input      Metal3  3      442.68     447.72   0.30 x 1.00
+west  ``htrans[1:0]``     input      Metal3  2      450.24     452.76   0.30 x 1.00
+west  ``hwdata[31:0]``    input      Metal3  32     455.28     533.40   0.30 x 1.00
+west  ``hwrite``          input      Metal3  1      535.92     535.92   0.30 x 1.00
+west  ``scan_en``         input      Metal3  1      538.44     538.44   0.30 x 1.00
+west  ``scan_in[9:0]``    input      Metal3  10     540.96     563.64   0.30 x 1.00
+west  ``test_mode``       input      Metal3  1      566.16     566.16   0.30 x 1.00
+east  ``aud_chan[3:0]``   output     Metal3  4      480.90     488.46   0.30 x 1.00
+east  ``aud_clk``         input      Metal3  1      490.98     490.98   0.30 x 1.00
+east  ``aud_data[23:0]``  output     Metal3  24     493.50     551.46   0.30 x 1.00
+east  ``aud_ready``       input      Metal3  1      553.98     553.98   0.30 x 1.00
+east  ``aud_req``         input      Metal3  1      556.50     556.50   0.30 x 1.00
+east  ``aud_valid``       output     Metal3  1      559.02     559.02   0.30 x 1.00
+====  ==================  =========  ======  =====  =========  =======  ===========
+
+The script found no signal pin on the north or south edge. The clock pins
+are marked USE CLOCK in the abstract. The abstract blocks Metal1 to
+TopMetal1 across the whole width from y = 8.68 um to 1030.82 um, which
+leaves only empty strips at the south and north edges. Over the block the
+chip therefore routes on TopMetal2, and it reaches the signal pins on Metal3
+from the west and east. The abstract has no shape on TopVia2 or
+TopMetal2.
 
 Power
 -----
 
-There are two supplies, VDD and VSS, at 1.2 V nominal. The SRAM arrays
-(``VDDARRAY!``) are on VDD. The static drop limit is 3% per rail for the
-block's own grid, measured from its TopMetal1 pins at the workload's power.
-The chip's drop from its pads to those pins adds to it, so the chip's budget
-for the straps over the block is what is left of its own limit.
+There are two supplies, VDD and VSS, at 1.2 V nominal (1.08 V at the slow
+corner and 1.32 V at the fast one). The SRAM arrays (``VDDARRAY!``) are on
+VDD. The block's supply pins are its TopMetal1 stripes, which run north to
+south over the whole core, and the TopMetal1 sides of its ring. The chip
+connects its TopMetal2 straps to them with TopVia2. The table below was
+written by ``scripts/views_pins.tcl`` from the final database of release-1.
 
-Clocks and resets
------------------
+===  =========  ==========  ======  ==========  ===========  =========  ===========  =========
+net  layer      width (um)  shapes  pitch (um)  x from (um)  x to (um)  y from (um)  y to (um)
+===  =========  ==========  ======  ==========  ===========  =========  ===========  =========
+VDD  TopMetal1  4.00        82      50.40       63.36        4149.76    8.68         1030.82
+VDD  TopMetal1  5.00        2       -           6.16         4175.60    8.68         1030.82
+VSS  TopMetal1  4.00        82      50.40       38.16        4124.56    8.68         1030.82
+VSS  TopMetal1  5.00        2       -           13.16        4168.60    15.68        1023.82
+===  =========  ==========  ======  ==========  ===========  =========  ===========  =========
 
-The three clocks are asynchronous to each other. Each domain has its own
-asynchronous active-low reset, released through a synchronizer inside the
-block. A reset can be asserted for one domain alone, and the others keep
-running (specification, *Resets*). Each reset has a minimum length.
+The 4 um rows are the stripes, with VDD and VSS alternating every 25.2 um.
+The 5 um rows are the west and east sides of the ring.
+
+TopMetal2
+~~~~~~~~~
+
+The block contains no TopMetal2 (release-1, ``make check-gds``), so
+TopMetal2 over the whole block belongs to the chip. The chip's straps there
+are subject to the kit's rule TM2.bR like every other TopMetal2 line: 5 um
+between TopMetal2 lines where one is wider than 5 um and they run side by
+side for over 50 um.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The static drop limit is 3% per rail. The drops of the chip's grid and of
+the block's grid add, so the limit is shared between them.
+
+=====  =====================================  ==================================
+level  drop measured                          release-1
+=====  =====================================  ==================================
+block  from its TopMetal1 pins to the cells   VDD 0.027%, VSS 0.034% at 39.68 mW
+chip   from the pads to the block's pins      not measured by the block
+=====  =====================================  ==================================
+
+The block's figures are from its sign-off at the power of the sustained
+workload at the typical corner (39.68 mW, about 33 mA at 1.2 V). With them,
+2.973% on VDD and 2.966% on VSS of a 3% limit remain for the chip's grid up
+to the block's pins. The block was signed off against 3% of its own, which
+is the whole limit. When the chip gives the block a smaller share, that
+share must become the block's limit and be checked by the block's sign-off.
+
+Clocks
+------
+
+The three clocks (``core_clk`` 100 MHz, ``hclk`` 50 MHz and ``aud_clk``
+12.288 MHz) are asynchronous to each other. Each enters at its own pin and
+has its own tree in the block, rooted at that pin. The table below was
+written by ``scripts/views_latency.tcl`` from the final database of
+release-1 with the view parasitics and the functional constraints. It gives
+the arrival of the rising edge at the clock pins of the registers and SRAMs
+(clock gates are part of the tree), from an ideal edge at the block's pin.
+The first three columns are without the derate and serve the balancing of
+the chip's tree. The last two carry the derate of the constraints (cells
+1.113 late and 0.95 early, nets 5% either way). The timing models' clock-tree
+arcs hold the figures without the derate.
+
+============  ======  =====  ========  =========  ========  ================  ================
+clock         corner  sinks  min (ns)  mean (ns)  max (ns)  min derated (ns)  max derated (ns)
+============  ======  =====  ========  =========  ========  ================  ================
+``core_clk``  slow    4373   2.879     3.205      3.396     2.735             3.767
+``core_clk``  fast    4373   1.313     1.456      1.576     1.247             1.739
+``hclk``      slow    260    0.743     0.822      0.897     0.706             0.996
+``hclk``      fast    260    0.329     0.370      0.402     0.312             0.445
+``aud_clk``   slow    54     0.643     0.663      0.686     0.611             0.762
+``aud_clk``   fast    54     0.297     0.306      0.317     0.282             0.351
+============  ======  =====  ========  =========  ========  ================  ================
+
+To balance a chip register that exchanges data with the block, the chip's
+tree should reach that register about the mean insertion delay after it
+reaches the block's clock pin. The port budgets below are counted from the
+same mean.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset pin, released
+through a two-flop synchronizer inside the block. A reset can be asserted
+for one domain alone while the others keep running (specification,
+*Resets*). The resets need no order. At power-up the three can be released
+in any order, because every crossing holds its outputs until both of its
+domains are out of reset as its own side sees them. Each reset must be held
+for its minimum length.
 
 ==============  ===========  =========================================
 reset           minimum      note
@@ -78,15 +201,17 @@ reset           minimum      note
 ``aud_rst_n``   400 ns       the next two answers are frames of zeros
 ==============  ===========  =========================================
 
-After ``core_rst_n`` is released, the block clears its phase and delay-line
-memories for about 10 us. AHB accesses in that time wait.
+After ``core_rst_n`` is released, the block writes zeros into its phase and
+delay-line memories for 1,024 ``core_clk`` cycles (10.24 us). AHB accesses
+to core resources wait during that time, and no frame starts.
 
 Timing at the ports
 -------------------
 
-The block is closed with the port budgets below. Delays count from the mean
-clock arrival at the block's port registers. Every output comes straight
-from a register.
+The block is closed with the port budgets below. Delays count from the
+mean clock arrival at the block's registers. In the SDC views they are set
+with ``-reference_pin`` on the register clock pin nearest that mean. Every
+output comes straight from a register.
 
 ====================  ===========  =========  ==========  ===============
 ports                 clock        input max  output max  driver and load
@@ -99,17 +224,171 @@ scan (shift mode)     own domain   25%        25%         buf_4, 20 fF
 Setup is timed at the slow corner (1.08 V, 125 C) and hold at both the slow
 and the fast corner, with cell delays derated by 1.113 late (5% OCV and 6%
 end-of-life aging) and 0.95 early, and net delays by 5% either way. Setup
-uncertainty is 3% of each period and hold uncertainty 50 ps.
+uncertainty is 3% of each period and hold uncertainty 50 ps. The reset
+pins are asynchronous. Each reaches synchronizers in the block, bounded by
+``set_max_delay 10 -ignore_clock_latency`` from the pin, and removal is not
+timed. ``scan_en`` and ``test_mode`` are static, and each SDC
+view holds them at the mode's value.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the abstract and both timing models in OpenROAD,
+and each mode's constraints in OpenSTA on the netlist and the parasitics at
+both corners. It fails on a warning or error in any session. On release-1
+the pins of the LEF, of both models and of the netlist agreed by name and
+direction (149 signal pins, VDD and VSS as supplies), and the LEF size
+matched the die.
+
+=====  ======  ========================  ==================  =================
+mode   corner  unconstrained endpoints   worst setup (ns)    worst hold (ns)
+=====  ======  ========================  ==================  =================
+func   slow    0                         +0.592              +0.262
+func   fast    0                         +6.119              +0.005
+shift  slow    0                         +3.006              +0.262
+shift  fast    0                         +7.372              +0.005
+=====  ======  ========================  ==================  =================
+
+These slacks are those of the views in OpenSTA. The sign-off command gave
++0.865 ns setup in the functional mode and +0.032 ns hold at fast for the
+same layout, so the views are the more pessimistic by up to 0.27 ns. The
+cause of the difference was not analysed. OpenSTA also reports one fanout
+of 9 against the limit of 8, at ``place18531/X``, because it counts the
+three antenna diodes on that net.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written at the nominal delays of their corner, since
+``write_timing_model`` does not apply the derate. A chip that times the
+block from the models therefore sees it faster than the block's own
+sign-off does. ``make check-views`` compares every setup, hold,
+clock-to-output and clock-tree arc of the models with flat timing of the
+netlist and parasitics in the functional mode with the derate, port by
+port, 1,166 arcs at the two corners on release-1. The table below was
+written by ``scripts/views_compare.py`` for release-1. A positive
+difference is the amount by which the model favours the chip: a smaller
+setup or hold requirement, an earlier latest or a later earliest output, or
+a narrower spread of insertion delay. "Typical" is the median over the
+group's arcs.
+
+======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
+corner  ports  arc         arcs  worst (ns)  typical (ns)  worst at               model (ns)  flat (ns)
+======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
+slow    AHB    setup       110   +0.402      +0.136        ``haddr[4]`` fall      2.740       3.142
+slow    AHB    hold        110   +0.143      +0.136        ``hwdata[3]`` rise     -0.391      -0.248
+slow    AHB    output max  68    +0.186      +0.176        ``hrdata[10]`` rise    1.543       1.729
+slow    AHB    output min  68    +0.108      +0.102        ``hrdata[0]`` rise     1.572       1.464
+slow    audio  setup       4     +0.232      +0.203        ``aud_ready`` rise     1.476       1.707
+slow    audio  hold        4     +0.126      +0.115        ``aud_ready`` rise     -0.656      -0.531
+slow    audio  output max  58    +0.220      +0.181        ``aud_data[18]`` rise  1.847       2.067
+slow    audio  output min  58    +0.156      +0.102        ``aud_valid`` rise     1.705       1.549
+slow    scan   setup       20    +0.332      +0.255        ``scan_in[3]`` fall    -1.401      -1.069
+slow    scan   hold        20    +0.442      +0.392        ``scan_in[3]`` fall    1.574       2.016
+slow    scan   output max  20    +0.517      +0.473        ``scan_out[4]`` rise   4.596       5.113
+slow    scan   output min  20    +0.295      +0.278        ``scan_out[2]`` rise   4.297       4.002
+slow    reset  setup       11    +0.236      +0.191        ``core_rst_n`` rise    -2.397      -2.162
+slow    clock  clock max   6     +0.382      +0.100        ``core_clk`` fall      3.485       3.867
+slow    clock  clock min   6     +0.147      +0.036        ``core_clk`` fall      2.942       2.795
+fast    AHB    setup       110   +0.160      +0.057        ``haddr[4]`` rise      1.026       1.186
+fast    AHB    hold        110   +0.061      +0.059        ``hwdata[3]`` rise     -0.098      -0.037
+fast    AHB    output max  68    +0.078      +0.073        ``hresp`` rise         0.678       0.756
+fast    AHB    output min  68    +0.053      +0.051        ``hrdata[0]`` rise     0.667       0.614
+fast    audio  setup       4     +0.089      +0.079        ``aud_ready`` rise     0.505       0.594
+fast    audio  hold        4     +0.052      +0.048        ``aud_ready`` rise     -0.185      -0.133
+fast    audio  output max  58    +0.085      +0.074        ``aud_data[18]`` rise  0.736       0.822
+fast    audio  output min  58    +0.072      +0.049        ``aud_valid`` rise     0.730       0.657
+fast    scan   setup       20    +0.143      +0.111        ``scan_in[3]`` rise    -0.740      -0.597
+fast    scan   hold        20    +0.192      +0.171        ``scan_in[3]`` rise    0.813       1.005
+fast    scan   output max  20    +0.216      +0.200        ``scan_out[4]`` rise   1.989       2.206
+fast    scan   output min  20    +0.148      +0.136        ``scan_out[2]`` rise   1.888       1.740
+fast    reset  setup       11    +0.103      +0.076        ``core_rst_n`` rise    -1.158      -1.055
+fast    clock  clock max   6     +0.168      +0.044        ``core_clk`` fall      1.618       1.786
+fast    clock  clock min   6     +0.067      +0.016        ``core_clk`` fall      1.334       1.267
+======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
+
+Nearly all of the difference is the derate. With the derate left out of
+the flat timing (``NOMINAL=1`` for ``scripts/views_flat.tcl``), every setup,
+hold and clock-tree arc agreed to the picosecond on release-1, and the
+latest clock-to-output within 13 ps. The "output min" rows keep up to
+0.08 ns even then, because a model has one clock-to-output table, which the
+chip's timer uses for the earliest arrival too.
+
+Where the chip times the block from the models, it must keep back at
+least the worst figure of each row from its own margins. At slow these are
+the following.
+
+=====================  =============  =============
+margin                 AHB            audio
+=====================  =============  =============
+input setup            0.40 ns        0.23 ns
+input hold             0.14 ns        0.13 ns
+output, latest         0.19 ns        0.22 ns
+output, earliest       0.11 ns        0.16 ns
+=====================  =============  =============
+
+The latest insertion delay of ``core_clk`` is up to 0.38 ns longer than the
+models' clock-tree arcs, and the earliest up to 0.15 ns shorter. The scan
+rows matter in shift mode, where the budget is 10 ns. The reset rows are
+arcs that the models make from the block's bounded reset paths, and they do
+not replace the bound of 10 ns. Where these margins are too costly, the
+chip times the block flat from the netlist, the parasitics and the SDC
+views, which carry the derate.
 
 Test
 ----
 
-Every flip-flop is on one of ten scan chains: ``scan_in[0]`` to
-``scan_in[7]`` on ``core_clk``, ``scan_in[8]`` on ``hclk`` and
-``scan_in[9]`` on ``aud_clk``, each to the ``scan_out`` of the same index.
-Shift runs every clock at 25 MHz with ``scan_en`` and ``test_mode`` at 1
-and the reset pins held inactive. In ``test_mode`` the reset synchronizers
-pass their pins straight through. The SRAMs are not on the chains, and
-their BIST ports are tied off. They are tested through the AHB slave, which
-can write and read back every word of every SRAM while the block is
-stopped (``CTRL.STOP``).
+Every flip-flop is on one of ten scan chains, 4,678 flip-flops in all
+(release-1, ``make check-scan``). Chains stay within one clock domain.
+
+======  ============  ===================================
+chains  clock         ports
+======  ============  ===================================
+0 to 7  ``core_clk``  ``scan_in[7:0]``, ``scan_out[7:0]``
+8       ``hclk``      ``scan_in[8]``, ``scan_out[8]``
+9       ``aud_clk``   ``scan_in[9]``, ``scan_out[9]``
+======  ============  ===================================
+
+In shift mode every clock runs at 25 MHz with ``scan_en`` and ``test_mode``
+at 1 and the reset pins held inactive, as ``dockage_wto_shift.sdc`` sets
+them. ``scan_en`` opens every clock gate. In ``test_mode`` each reset
+synchronizer and reset indicator is bypassed by its own domain's reset pin,
+so no reset comes from a scan flip-flop. The timing models are of the
+functional mode. They contain the scan ports' arcs, but shift at 25 MHz is
+timed with the shift SDC view on the netlist and parasitics.
+
+The SRAMs are not on the chains, and their BIST ports are tied off. They are
+tested through the AHB slave, which can write and read back every word of
+every SRAM while the block is stopped (``CTRL.STOP``).
+
+Known limits
+------------
+
+The clock-trunk report of release-1 fails. 830 wire segments on 403 of the
+710 clock trunk nets lie on Metal2 or Metal3 beyond the 2 um allowed for
+pin access, most of them 2 to 7 um jogs beside a buffer or clock-gate pin,
+63 longer than 8 um. Every Metal4 and Metal5 segment of the trunks is at
+double width. The report is handed over as ``clock_trunks.rpt``, and
+``make check-clock-layers`` gives the verdict. The count belongs to
+release-1 and will change with the layout.
+
+The equivalence check of release-1 passed, but 184 of its 16,350 compare
+points, in the decimator's multipliers, rest on 20,000 random cycles rather
+than on a proof.
+
+The timing models leave out the derate and give one clock-to-output table
+for both the earliest and the latest arrival (see *Timing models against
+flat timing*). They are written for the functional mode only.
+
+The abstract's obstructions on Metal1 to TopMetal1 cover the signal and
+supply pin shapes as well. OpenROAD reads the abstract without complaint,
+but no chip-level route to the pins has been tried with it.
+
+Figures of a new layout
+-----------------------
+
+The tables of these notes belong to release-1. From a new final layout,
+``make views integration-tables`` writes the pin, supply and insertion-delay
+tables again, ``make check-views`` the read-back and the comparison with
+flat timing, and ``make check-clock-layers`` the clock-trunk count. The
+IR-drop and equivalence figures come from the sign-off command.

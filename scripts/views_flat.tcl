@@ -49,6 +49,11 @@ puts $stream [join $kept \n]
 close $stream
 read_sdc $flat_sdc
 
+# NOMINAL=1 times without the derate, to see how much of a difference it is
+if {[info exists ::env(NOMINAL)] && $::env(NOMINAL)} {
+  unset_timing_derate
+}
+
 set inputs {}
 foreach port [all_inputs] {
   if {[get_name $port] ni $clocks} {
