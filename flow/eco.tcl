@@ -71,6 +71,10 @@ foreach inst [$block getInsts] {
 puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/eco/congestion.rpt
 
+# the clock trunks keep the routing stage's wires
+source flow/clock_trunks.tcl
+set held [hold_trunks [clock_trunk_nets]]
+
 detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
 
 # a rerouted long net can break an antenna rule again
@@ -78,6 +82,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp
   detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1
 }
+release_trunks $held
 check_antennas -report_file $build_dir/eco/antennas.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -36,8 +36,8 @@ SCAN_INPUTS = $(BUILD_DIR)/floorplan/dockage_wto.odb flow/scan_replace.tcl flow/
 PDN_INPUTS = $(BUILD_DIR)/scan/dockage_wto.odb flow/pdn.tcl flow/kit.tcl
 PLACE_INPUTS = $(BUILD_DIR)/pdn/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/kit.tcl
 CTS_INPUTS = $(BUILD_DIR)/place/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/cts.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
-ROUTE_INPUTS = $(BUILD_DIR)/cts/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/route.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
-ECO_INPUTS = $(BUILD_DIR)/route/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/eco.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/cts/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/route.tcl flow/route_trunks.tcl flow/trunk_antennas.tcl flow/trunk_notches.tcl flow/route_signals.tcl flow/clock_trunks.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
+ECO_INPUTS = $(BUILD_DIR)/route/dockage_wto.odb $(PHYSICAL_SDC_FILES) flow/eco.tcl flow/clock_trunks.tcl flow/stage_report.tcl flow/layer_rc.tcl flow/kit.tcl
 FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_SOURCE)/dockage_wto.odb flow/final.tcl flow/kit.tcl
 
 $(BUILD_DIR)/floorplan/inputs.hash: $(FLOORPLAN_INPUTS) physical-force
@@ -75,6 +75,20 @@ $(BUILD_DIR)/route/inputs.hash: $(ROUTE_INPUTS) physical-force
 
 $(BUILD_DIR)/route/dockage_wto.odb: $(BUILD_DIR)/route/inputs.hash
 	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/route.tcl $(call stage_log,route)
+	@for round in 1 2 3; do \
+	  $(openroad_stage) flow/route_trunks.tcl > $(@D)/route_trunks_$$round.log 2>&1 || { tail -20 $(@D)/route_trunks_$$round.log; exit 1; }; \
+	  $(openroad_stage) flow/trunk_antennas.tcl > $(@D)/trunk_antennas_$$round.log 2>&1; status=$$?; \
+	  grep -E "^trunk antenna|Error" $(@D)/trunk_antennas_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq 3 ]; then echo "trunk antennas: not closed, see $(@D)"; exit 1; fi; \
+	done
+	@for round in 1 2 3; do \
+	  $(openroad_stage) flow/trunk_notches.tcl > $(@D)/trunk_notches_$$round.log 2>&1; status=$$?; \
+	  grep -E "^trunk notches|Error" $(@D)/trunk_notches_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq 3 ]; then echo "trunk notches: not closed, see $(@D)"; exit 1; fi; \
+	done
+	SDC=$(PHYSICAL_SDC) $(openroad_stage) flow/route_signals.tcl $(call stage_log,route_signals)
 
 $(BUILD_DIR)/eco/inputs.hash: $(ECO_INPUTS) physical-force
 	@$(call physical_hash,$@,$(ECO_INPUTS))

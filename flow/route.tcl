@@ -59,26 +59,6 @@ file rename -force $build_dir/route/figures.rpt $build_dir/route/figures_repaire
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $build_dir/route/antennas_global.rpt
 
-detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
-
-# antennas that only the detailed wires show; the checker keeps writing to
-# its last report file, so the first report is moved aside
-check_antennas -verbose -report_file $build_dir/route/antennas_check.rpt
-file rename -force $build_dir/route/antennas_check.rpt $build_dir/route/antennas_detailed.rpt
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp
-  detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
-}
-check_antennas -report_file $build_dir/route/antennas.rpt
-
-# fill only: the kit's decap cells break Metal1 spacing
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-
-write_stage route
-report_clock_trunks route
-
-# figures on extracted parasitics, as sign-off sees them
-read_extracted_parasitics route
-report_stage route
+# the detailed router runs in sessions of its own (flow/route_trunks.tcl and
+# flow/route_signals.tcl), since it keeps the design of its first call
+write_db $build_dir/route/trunks_in.odb
