@@ -805,6 +805,12 @@ Core skew over every sink, macro clock pins included, stays within 0.6 ns,
 and clock transition within 0.4 ns at every corner. ``hclk`` and
 ``aud_clk`` get small local trees under the same rules.
 
+The trunks are routed before the signal nets, on their own and with Metal4
+as the lowest routing layer, so that each trunk pin is reached by a via
+stack. The signal nets are then routed around them at double spacing. The
+clock-layer report fails a trunk wire below Metal4 unless it is at most
+2 um long and ends within 2 um of a pin of its net.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

@@ -14,6 +14,15 @@ if {$violations == 0} {
   exit 0
 }
 repair_antennas sg13g2_antennanp
+
+# the next trunk route starts from no trunk wire, as the first did; the
+# router failed its connectivity check on the old wires with new diodes
+source flow/clock_trunks.tcl
+foreach net [clock_trunk_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 pin_access
 write_db $build_dir/route/trunks_in.odb
 exit 3

@@ -61,8 +61,72 @@ it had none, left 809.
 
 No trial passed, and the step was not taken into the flow: it cost 4 to 5
 minutes a pass and left two thirds of the failures. Sign-off was not run on
-either trial layout. The jogs that remain need the router to climb to
-Metal4 within 2 um of every pin, and its guide and layer costs can't be set
-from Tcl. What remains untried is to place the short trunk's buffers and
-gates so that their pins line up with free Metal4 tracks, or to draw via
-stacks at the trunk pins after routing.
+either trial layout.
+
+Trunks routed first
+-------------------
+
+Three trials started from the global route of release-1's clock-tree
+database (the routing stage up to detailed routing, THREADS=8) and were
+judged with the clock-layer report on the routed database.
+
+The first routed the 710 trunks alone. Every other net was set aside as a
+special net without guides, which the router skips, so every track was
+free. The router still used Metal2 and Metal3 at the pins, and the report
+failed on 804 segments of 392 trunks (390 of them under 3 um, 64 over
+8 um). The jogs are therefore the router's own choice of the cheaper path
+and not a sign of congestion::
+
+    FAIL clknet_3_3_0_u_param_hi.capture_clk: 131.04 um on Metal3 at (2203.20, 164.64)
+    FAIL clkdelay_net19622: 5.76 um on Metal3 at (2298.24, 429.66)
+
+The second routed the trunks alone with Metal4 as the lowest routing
+layer. The router then reaches each pin by a via stack from Metal1 to
+Metal4, and no wire is left below Metal4::
+
+    Total wire length on LAYER Metal2 = 0 um.
+    Total wire length on LAYER Metal3 = 0 um.
+    Total wire length on LAYER Metal4 = 27260 um.
+    Total wire length on LAYER Metal5 = 64611 um.
+    clock_layers: PASS every trunk net on Metal4 and Metal5 at double width
+
+The third routed the signal nets around those trunks. The router routes a
+net with a non-default rule again at every call, so the trunks were held
+as special wiring for the signal route, their Metal4 and Metal5 shapes grown
+by the rule's extra spacing (0.21 um a side) so that signal wires keep
+double spacing, and their own wires went back afterwards. The signal route
+converged to 0 violations in five passes (9,148, 2,088, 1,575, 32, 0), and
+the report passed on all 710 trunks of the whole routed database.
+
+Three faults of the trials shaped the flow. The router keeps the design
+that it read at its first call in a session, so the trunk route, each
+repair round and the signal route run in sessions of their own; a
+`pin_access` call before the signal route had left the held trunks unseen
+and 416 violations that never cleared. The router crashes while it writes
+access points for pins of special nets, so the held trunks' pins are
+disconnected during the signal route, and the trunk route takes the access
+points stored by the global routing stage. Where a pin lies off the Metal4
+track, its via stack lands beside the double-width wire and leaves a notch
+that the router's own passes let through: the router's checker found 35
+such notches on trunks of the third trial, and filling each (at least the
+layer's width either way) cleared them in one round. Five trunks of the
+third trial broke antenna rules, which the signal route's antenna rounds do
+not see while the trunks are held, so the trunks get their own antenna
+check and repair before the signal route.
+
+=============================  =========  ===========  ===========  ===========
+figure                         release-1  trunks       trunks on    signals
+                                          alone        Metal4-5     around them
+=============================  =========  ===========  ===========  ===========
+failing segments               830        804          0            0
+trunks failing                 403        392          0            0
+longest (um)                   80.64      131.04       -            -
+router violations              0          0            0            0
+checker notches on trunks      0          -            35           35
+=============================  =========  ===========  ===========  ===========
+
+The flow from commit 0781cd7 routes the trunks this way (``flow/route.tcl``,
+``route_trunks.tcl``, ``trunk_antennas.tcl``, ``trunk_notches.tcl``,
+``route_signals.tcl``, with the steps in ``flow/clock_trunks.tcl``). Timing,
+antennas and the sign-off DRC of the third trial were not measured; the
+whole run that followed measures them.
