@@ -49,14 +49,15 @@ check-place: $(PLACE_ODB)
 	  grep -q "place checks: PASS" $(BUILD_DIR)/place/checks.log && test $$status -eq 0
 
 # the whole sign-off: the command on the final layout, then the project's own
-# checks; every failure is reported and the target fails
+# checks and the read-back of the views; every failure is reported and the
+# target fails
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
 signoff: all
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks check-views integration-tables || status=1; \
 	exit $$status
 
 # the test command: the bench, the flow through global placement, early

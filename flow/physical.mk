@@ -17,8 +17,8 @@ eco: $(BUILD_DIR)/eco/dockage_wto.odb
 final: $(BUILD_DIR)/final/dockage_wto.gds
 layout: final
 
-# ECO = 1 puts the ECO stage between routing and the final views
-ECO ?= 0
+# the ECO stage sits between routing and the final views; ECO = 0 leaves it out
+ECO ?= 1
 FINAL_SOURCE = $(if $(filter 1,$(ECO)),eco,route)
 
 # a stage's inputs.hash holds a hash of its input files, the kit and the tool,

@@ -1,18 +1,6 @@
 source flow/kit.tcl
 source flow/stage_report.tcl
 read_db $build_dir/route/trunks.odb
-read_kit_liberty
-set_kit_dont_use
-source $platform_dir/setRC.tcl
-source flow/layer_rc.tcl
-
-set sdc constraints/dockage_wto.sdc
-if {[info exists ::env(SDC)]} {
-  set sdc $::env(SDC)
-}
-set ::clock_tree_built 1
-read_sdc $sdc
-sta::set_recovery_removal_checks_enabled 1
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # the signal nets around the routed trunks
@@ -29,16 +17,27 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1
 }
 release_trunks $held
-
-# the trunks' own antenna ratios count only from here
 check_antennas -report_file $build_dir/route/antennas.rpt
 
 # fill only: the kit's decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-
 write_stage route
+
+# the timer is set up only now, since it keeps its clock network from
+# before the trunks' pins were disconnected and connected again
+read_kit_liberty
+set_kit_dont_use
+source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
+set sdc constraints/dockage_wto.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc $::env(SDC)
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+sta::set_recovery_removal_checks_enabled 1
 report_clock_trunks route
 
 # figures on extracted parasitics, as sign-off sees them
