@@ -118,8 +118,9 @@ First review
      - moderate
      - Trial outline from the netlist after scan replacement, fixed once at
        RTL freeze from the routed cell area of the first full pass.
-     - floorplan check in CI; utilization on the final layout (52.02% in
-       run release-1)
+     - floorplan check in CI; utilization on the final layout and the
+       die-area goal of the locked limits (52.02% and 4,372,156 um2 in run
+       release-3)
    * - R13
      - The plan budgeted 0.85 ns of macro input hold, but data and mask
        pins need 1.05 ns slow and 0.41 ns fast.

@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+# Timing only: slew and capacitance were repaired before routing and met
+# sign-off (release-2). A slew repair here counts the router's antenna
+# diodes as fanout, which sign-off does not, and split a net with five
+# diodes whose new buffer then drove the wire at 0.87 ns (release-3).
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -118,12 +118,62 @@ the standard-cell area of the database after the stage, macros excluded.
      - router 0, sign-off not run
      - not recorded
 
+   * - trunks-1
+     - global route of release-1's clock-tree database, trunks routed alone on Metal2 to Metal5
+     - trunk routing
+     - not run
+     - not run
+     - not run
+     - 0
+     - router 0; clock-layer report 804 segments
+     - not recorded
+   * - trunks-2
+     - as trunks-1, Metal4 as the lowest routing layer
+     - trunk routing
+     - not run
+     - not run
+     - not run
+     - 0
+     - router 0; clock-layer report 0 segments
+     - not recorded
+   * - trunks-3
+     - trunks of trunks-2 held, signal nets routed around them
+     - routing
+     - not run
+     - not run
+     - not run
+     - 0
+     - router 0, checker 35 notches on trunks; clock-layer report 0 segments
+     - not recorded
+   * - release-2
+     - 10 buses, commit d559228 from a clean checkout beside the locked limits, trunks routed first
+     - final layout, views, whole sign-off
+     - +0.778 (sign-off)
+     - 0
+     - +0.040 fast (sign-off); -0.004 fast (flow and views)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; clock-layer report 0 segments
+     - 663,083
+   * - eco-1
+     - routed database of the flow of commit d559228, ECO stage
+     - ECO
+     - +0.595 (flow, extracted)
+     - 0
+     - +0.046 fast (flow, extracted)
+     - 0
+     - router 0; clock-layer report 0 segments
+     - not recorded
+
 Records
 -------
 
-* *Clock trunks below Metal4* (layers-1, layers-2): the three causes of the
-  failing clock-layer report and the re-route step that was tried and not
-  taken into the flow.
+* *Clock trunks below Metal4* (layers-1, layers-2, trunks-1 to trunks-3):
+  the causes of the failing clock-layer report, the re-route step that was
+  not taken into the flow, and the trunk-first routing that was.
+
+* *Whole sign-off with the trunks routed first* (release-2, eco-1): the
+  first whole run of the trunk-first flow, SIGNOFF PASS with every own check
+  passing, and the views' hold miss that put the ECO stage into the flow.
 
 * *Whole sign-off from a clean checkout* (release-1): ``make signoff`` on
   the refitted outline, SIGNOFF PASS, and the own checks with the
