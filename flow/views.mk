@@ -110,3 +110,13 @@ integration-tables: $(VIEWS_ODB) $(VIEWS_DIR)/dockage_wto.sdc $(foreach corner,$
 	@set -o pipefail; BUILD_DIR=$(BUILD_DIR) ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) timeout $(VIEW_TIMEOUT) $(OPENROAD) -no_init -exit scripts/views_latency.tcl 2>&1 \
 	  | grep -v -E '^(OpenROAD|Features|This program|Components|\[INFO)' | tee $(READBACK_DIR)/latency.rst
 	@tail -1 $(READBACK_DIR)/pins.rst | grep -q '^views_pins: [0-9]' && tail -1 $(READBACK_DIR)/latency.rst | grep -q '^views_latency: PASS'
+
+# a test chip routes a buffer to every signal pin of the abstract; not part
+# of check-views, whose sessions fail on the kit's routine router warnings
+.PHONY: check-abstract
+check-abstract: $(VIEWS_DIR)/dockage_wto.lef scripts/views_abstract_route.tcl
+	@mkdir -p $(READBACK_DIR)
+	@BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) timeout $(VIEW_TIMEOUT) $(OPENROAD) -no_init -exit scripts/views_abstract_route.tcl \
+	  > $(READBACK_DIR)/abstract_route.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|block pins|views_abstract_route)" $(READBACK_DIR)/abstract_route.log; \
+	  tail -1 $(READBACK_DIR)/abstract_route.log | grep -q "^views_abstract_route: PASS" && test $$status -eq 0
