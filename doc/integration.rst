@@ -8,8 +8,9 @@ connects its signals on Metal3 at the two short edges. The ports and
 registers are described in *Dockage-WTO interface* and the behaviour in
 *Dockage-WTO specification*.
 
-Every figure in these notes comes from run release-1, the routed layout on
-which the sign-off command passed, unless another run is named. Tables that
+Every figure in these notes comes from run release-4, the layout of
+release 1.0, on which the sign-off command passed, unless another run is
+named. Tables that
 a script wrote name the script.
 
 Hand-off views
@@ -58,7 +59,7 @@ Metal3 shape at the edge, on a 2.52 um pitch, centred on the logic channel
 between the SRAM rows.
 
 The table below was written by ``scripts/views_pins.tcl`` from the final
-database of release-1. Positions are pin centres, measured along the edge
+database of release-4. Positions are pin centres, measured along the edge
 from the south-west corner.
 
 ====  ==================  =========  ======  =====  =========  =======  ===========
@@ -107,7 +108,7 @@ corner and 1.32 V at the fast one). The SRAM arrays (``VDDARRAY!``) are on
 VDD. The block's supply pins are its TopMetal1 stripes, which run north to
 south over the whole core, and the TopMetal1 sides of its ring. The chip
 connects its TopMetal2 straps to them with TopVia2. The table below was
-written by ``scripts/views_pins.tcl`` from the final database of release-1.
+written by ``scripts/views_pins.tcl`` from the final database of release-4.
 
 ===  =========  ==========  ======  ==========  ===========  =========  ===========  =========
 net  layer      width (um)  shapes  pitch (um)  x from (um)  x to (um)  y from (um)  y to (um)
@@ -124,7 +125,7 @@ The 5 um rows are the west and east sides of the ring.
 TopMetal2
 ~~~~~~~~~
 
-The block contains no TopMetal2 (release-1, ``make check-gds``), so
+The block contains no TopMetal2 (release-4, ``make check-gds``), so
 TopMetal2 over the whole block belongs to the chip. The chip's straps there
 are subject to the kit's rule TM2.bR like every other TopMetal2 line: 5 um
 between TopMetal2 lines where one is wider than 5 um and they run side by
@@ -137,14 +138,14 @@ The static drop limit is 3% per rail. The drops of the chip's grid and of
 the block's grid add, so the limit is shared between them.
 
 =====  =====================================  ==================================
-level  drop measured                          release-1
+level  drop measured                          release-4
 =====  =====================================  ==================================
-block  from its TopMetal1 pins to the cells   VDD 0.027%, VSS 0.034% at 39.68 mW
+block  from its TopMetal1 pins to the cells   VDD 0.027%, VSS 0.034% at 39.65 mW
 chip   from the pads to the block's pins      not measured by the block
 =====  =====================================  ==================================
 
 The block's figures are from its sign-off at the power of the sustained
-workload at the typical corner (39.68 mW, about 33 mA at 1.2 V). With them,
+workload at the typical corner (39.65 mW, about 33 mA at 1.2 V). With them,
 2.973% on VDD and 2.966% on VSS of a 3% limit remain for the chip's grid up
 to the block's pins. The block was signed off against 3% of its own, which
 is the whole limit. When the chip gives the block a smaller share, that
@@ -157,7 +158,7 @@ The three clocks (``core_clk`` 100 MHz, ``hclk`` 50 MHz and ``aud_clk``
 12.288 MHz) are asynchronous to each other. Each enters at its own pin and
 has its own tree in the block, rooted at that pin. The table below was
 written by ``scripts/views_latency.tcl`` from the final database of
-release-1 with the view parasitics and the functional constraints. It gives
+release-4 with the view parasitics and the functional constraints. It gives
 the arrival of the rising edge at the clock pins of the registers and SRAMs
 (clock gates are part of the tree), from an ideal edge at the block's pin.
 The first three columns are without the derate and serve the balancing of
@@ -168,12 +169,12 @@ arcs hold the figures without the derate.
 ============  ======  =====  ========  =========  ========  ================  ================
 clock         corner  sinks  min (ns)  mean (ns)  max (ns)  min derated (ns)  max derated (ns)
 ============  ======  =====  ========  =========  ========  ================  ================
-``core_clk``  slow    4373   2.879     3.205      3.396     2.735             3.767
-``core_clk``  fast    4373   1.313     1.456      1.576     1.247             1.739
-``hclk``      slow    260    0.743     0.822      0.897     0.706             0.996
-``hclk``      fast    260    0.329     0.370      0.402     0.312             0.445
-``aud_clk``   slow    54     0.643     0.663      0.686     0.611             0.762
-``aud_clk``   fast    54     0.297     0.306      0.317     0.282             0.351
+``core_clk``  slow    4373   2.877     3.190      3.390     2.733             3.760
+``core_clk``  fast    4373   1.307     1.452      1.556     1.241             1.719
+``hclk``      slow    260    0.745     0.820      0.884     0.708             0.982
+``hclk``      fast    260    0.331     0.371      0.404     0.314             0.447
+``aud_clk``   slow    54     0.641     0.661      0.686     0.609             0.762
+``aud_clk``   fast    54     0.298     0.307      0.319     0.283             0.353
 ============  ======  =====  ========  =========  ========  ================  ================
 
 To balance a chip register that exchanges data with the block, the chip's
@@ -235,7 +236,7 @@ Reading the views back
 
 ``make check-views`` reads the abstract and both timing models in OpenROAD,
 and each mode's constraints in OpenSTA on the netlist and the parasitics at
-both corners. It fails on a warning or error in any session. On release-1
+both corners. It fails on a warning or error in any session. On release-4
 the pins of the LEF, of both models and of the netlist agreed by name and
 direction (149 signal pins, VDD and VSS as supplies), and the LEF size
 matched the die.
@@ -243,18 +244,19 @@ matched the die.
 =====  ======  ========================  ==================  =================
 mode   corner  unconstrained endpoints   worst setup (ns)    worst hold (ns)
 =====  ======  ========================  ==================  =================
-func   slow    0                         +0.592              +0.262
-func   fast    0                         +6.119              +0.005
-shift  slow    0                         +3.006              +0.262
-shift  fast    0                         +7.372              +0.005
+func   slow    0                         +0.595              +0.257
+func   fast    0                         +6.136              +0.046
+shift  slow    0                         +2.802              +0.257
+shift  fast    0                         +7.299              +0.046
 =====  ======  ========================  ==================  =================
 
 These slacks are those of the views in OpenSTA. The sign-off command gave
-+0.865 ns setup in the functional mode and +0.032 ns hold at fast for the
-same layout, so the views are the more pessimistic by up to 0.27 ns. The
-cause of the difference was not analysed. OpenSTA also reports one fanout
-of 9 against the limit of 8, at ``place18531/X``, because it counts the
-three antenna diodes on that net.
++0.778 ns setup in the functional mode and +0.078 ns hold at fast for the
+same layout, so the views are the more pessimistic by up to 0.18 ns. The
+cause of the difference was not analysed. On release-1, OpenSTA also
+reported one fanout of 9 against the limit of 8, at ``place18531/X``,
+because it counts the antenna diodes on that net, which the sign-off
+command counts as capacitance only.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +267,8 @@ block from the models therefore sees it faster than the block's own
 sign-off does. ``make check-views`` compares every setup, hold,
 clock-to-output and clock-tree arc of the models with flat timing of the
 netlist and parasitics in the functional mode with the derate, port by
-port, 1,166 arcs at the two corners on release-1. The table below was
-written by ``scripts/views_compare.py`` for release-1. A positive
+port, 1,166 arcs at the two corners on release-4. The table below was
+written by ``scripts/views_compare.py`` for release-4. A positive
 difference is the amount by which the model favours the chip: a smaller
 setup or hold requirement, an earlier latest or a later earliest output, or
 a narrower spread of insertion delay. "Typical" is the median over the
@@ -275,42 +277,42 @@ group's arcs.
 ======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
 corner  ports  arc         arcs  worst (ns)  typical (ns)  worst at               model (ns)  flat (ns)
 ======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
-slow    AHB    setup       110   +0.402      +0.136        ``haddr[4]`` fall      2.740       3.142
-slow    AHB    hold        110   +0.143      +0.136        ``hwdata[3]`` rise     -0.391      -0.248
-slow    AHB    output max  68    +0.186      +0.176        ``hrdata[10]`` rise    1.543       1.729
-slow    AHB    output min  68    +0.108      +0.102        ``hrdata[0]`` rise     1.572       1.464
-slow    audio  setup       4     +0.232      +0.203        ``aud_ready`` rise     1.476       1.707
-slow    audio  hold        4     +0.126      +0.115        ``aud_ready`` rise     -0.656      -0.531
-slow    audio  output max  58    +0.220      +0.181        ``aud_data[18]`` rise  1.847       2.067
-slow    audio  output min  58    +0.156      +0.102        ``aud_valid`` rise     1.705       1.549
-slow    scan   setup       20    +0.332      +0.255        ``scan_in[3]`` fall    -1.401      -1.069
-slow    scan   hold        20    +0.442      +0.392        ``scan_in[3]`` fall    1.574       2.016
-slow    scan   output max  20    +0.517      +0.473        ``scan_out[4]`` rise   4.596       5.113
-slow    scan   output min  20    +0.295      +0.278        ``scan_out[2]`` rise   4.297       4.002
-slow    reset  setup       11    +0.236      +0.191        ``core_rst_n`` rise    -2.397      -2.162
-slow    clock  clock max   6     +0.382      +0.100        ``core_clk`` fall      3.485       3.867
-slow    clock  clock min   6     +0.147      +0.036        ``core_clk`` fall      2.942       2.795
-fast    AHB    setup       110   +0.160      +0.057        ``haddr[4]`` rise      1.026       1.186
-fast    AHB    hold        110   +0.061      +0.059        ``hwdata[3]`` rise     -0.098      -0.037
-fast    AHB    output max  68    +0.078      +0.073        ``hresp`` rise         0.678       0.756
-fast    AHB    output min  68    +0.053      +0.051        ``hrdata[0]`` rise     0.667       0.614
-fast    audio  setup       4     +0.089      +0.079        ``aud_ready`` rise     0.505       0.594
-fast    audio  hold        4     +0.052      +0.048        ``aud_ready`` rise     -0.185      -0.133
-fast    audio  output max  58    +0.085      +0.074        ``aud_data[18]`` rise  0.736       0.822
-fast    audio  output min  58    +0.072      +0.049        ``aud_valid`` rise     0.730       0.657
-fast    scan   setup       20    +0.143      +0.111        ``scan_in[3]`` rise    -0.740      -0.597
-fast    scan   hold        20    +0.192      +0.171        ``scan_in[3]`` rise    0.813       1.005
-fast    scan   output max  20    +0.216      +0.200        ``scan_out[4]`` rise   1.989       2.206
-fast    scan   output min  20    +0.148      +0.136        ``scan_out[2]`` rise   1.888       1.740
-fast    reset  setup       11    +0.103      +0.076        ``core_rst_n`` rise    -1.158      -1.055
-fast    clock  clock max   6     +0.168      +0.044        ``core_clk`` fall      1.618       1.786
-fast    clock  clock min   6     +0.067      +0.016        ``core_clk`` fall      1.334       1.267
+slow    AHB    setup       110   +0.400      +0.135        ``haddr[4]`` fall      2.711       3.111
+slow    AHB    hold        110   +0.143      +0.136        ``hwdata[3]`` rise     -0.412      -0.269
+slow    AHB    output max  68    +0.187      +0.175        ``hrdata[0]`` rise     1.578       1.765
+slow    AHB    output min  68    +0.107      +0.102        ``hrdata[0]`` fall     1.562       1.455
+slow    audio  setup       4     +0.224      +0.200        ``aud_ready`` rise     1.408       1.631
+slow    audio  hold        4     +0.123      +0.114        ``aud_ready`` rise     -0.619      -0.496
+slow    audio  output max  58    +0.220      +0.181        ``aud_data[18]`` rise  1.852       2.072
+slow    audio  output min  58    +0.156      +0.102        ``aud_valid`` rise     1.708       1.551
+slow    scan   setup       20    +0.327      +0.253        ``scan_in[3]`` fall    -1.445      -1.118
+slow    scan   hold        20    +0.438      +0.390        ``scan_in[3]`` fall    1.618       2.057
+slow    scan   output max  20    +0.510      +0.470        ``scan_out[4]`` rise   4.531       5.041
+slow    scan   output min  20    +0.292      +0.276        ``scan_out[2]`` rise   4.247       3.955
+slow    reset  setup       11    +0.234      +0.194        ``core_rst_n`` rise    -2.385      -2.152
+slow    clock  clock max   6     +0.380      +0.099        ``core_clk`` fall      3.484       3.865
+slow    clock  clock min   6     +0.146      +0.037        ``core_clk`` fall      2.922       2.776
+fast    AHB    setup       110   +0.160      +0.057        ``haddr[2]`` rise      1.010       1.170
+fast    AHB    hold        110   +0.062      +0.059        ``hwdata[3]`` rise     -0.099      -0.038
+fast    AHB    output max  68    +0.078      +0.073        ``hresp`` rise         0.679       0.757
+fast    AHB    output min  68    +0.053      +0.051        ``hrdata[0]`` rise     0.670       0.617
+fast    audio  setup       4     +0.087      +0.078        ``aud_ready`` rise     0.484       0.571
+fast    audio  hold        4     +0.052      +0.048        ``aud_ready`` rise     -0.173      -0.121
+fast    audio  output max  58    +0.085      +0.074        ``aud_data[18]`` rise  0.740       0.825
+fast    audio  output min  58    +0.072      +0.050        ``aud_valid`` rise     0.731       0.658
+fast    scan   setup       20    +0.141      +0.110        ``scan_in[3]`` fall    -0.754      -0.613
+fast    scan   hold        20    +0.191      +0.169        ``scan_in[3]`` fall    0.837       1.028
+fast    scan   output max  20    +0.214      +0.198        ``scan_out[4]`` rise   1.966       2.180
+fast    scan   output min  20    +0.146      +0.137        ``scan_out[2]`` rise   1.854       1.709
+fast    reset  setup       11    +0.102      +0.078        ``core_rst_n`` rise    -1.151      -1.048
+fast    clock  clock max   6     +0.168      +0.044        ``core_clk`` fall      1.596       1.764
+fast    clock  clock min   6     +0.066      +0.016        ``core_clk`` fall      1.328       1.262
 ======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
 
 Nearly all of the difference is the derate. With the derate left out of
 the flat timing (``NOMINAL=1`` for ``scripts/views_flat.tcl``), every setup,
 hold and clock-tree arc agreed to the picosecond on release-1, and the
-latest clock-to-output within 13 ps. The "output min" rows keep up to
+latest clock-to-output within 13 ps (not repeated on release-4). The "output min" rows keep up to
 0.08 ns even then, because a model has one clock-to-output table, which the
 chip's timer uses for the earliest arrival too.
 
@@ -321,8 +323,8 @@ the following.
 =====================  =============  =============
 margin                 AHB            audio
 =====================  =============  =============
-input setup            0.40 ns        0.23 ns
-input hold             0.14 ns        0.13 ns
+input setup            0.40 ns        0.22 ns
+input hold             0.14 ns        0.12 ns
 output, latest         0.19 ns        0.22 ns
 output, earliest       0.11 ns        0.16 ns
 =====================  =============  =============
@@ -339,7 +341,7 @@ Test
 ----
 
 Every flip-flop is on one of ten scan chains, 4,678 flip-flops in all
-(release-1, ``make check-scan``). Chains stay within one clock domain.
+(release-4, ``make check-scan``). Chains stay within one clock domain.
 
 ======  ============  ===================================
 chains  clock         ports
@@ -364,15 +366,12 @@ every SRAM while the block is stopped (``CTRL.STOP``).
 Known limits
 ------------
 
-The clock-trunk report of release-1 fails. 830 wire segments on 403 of the
-710 clock trunk nets lie on Metal2 or Metal3 beyond the 2 um allowed for
-pin access, most of them 2 to 7 um jogs beside a buffer or clock-gate pin,
-63 longer than 8 um. Every Metal4 and Metal5 segment of the trunks is at
-double width. The report is handed over as ``clock_trunks.rpt``, and
-``make check-clock-layers`` gives the verdict. The count belongs to
-release-1 and will change with the layout.
+The clock-trunk report of release-4 passes: every one of the 710 clock
+trunk nets lies on Metal4 and Metal5 at double width, with no wire below
+Metal4 (``clock_trunks.rpt``, ``make check-clock-layers``). Double spacing
+is kept by the router and not measured by a check of the block's own.
 
-The equivalence check of release-1 passed, but 184 of its 16,350 compare
+The equivalence check of release-4 passed, but 184 of its 16,350 compare
 points, in the decimator's multipliers, rest on 20,000 random cycles rather
 than on a proof.
 
@@ -381,13 +380,16 @@ for both the earliest and the latest arrival (see *Timing models against
 flat timing*). They are written for the functional mode only.
 
 The abstract's obstructions on Metal1 to TopMetal1 cover the signal and
-supply pin shapes as well. OpenROAD reads the abstract without complaint,
-but no chip-level route to the pins has been tried with it.
+supply pin shapes as well. They end at the block's edge, and a test chip in
+OpenROAD (``make check-abstract``) routed a buffer to each of the 149
+signal pins with no router violation on the abstract of release-3, which is
+written the same way. Other routers were not tried, and the west pins are
+reached only at their outer edge.
 
 Figures of a new layout
 -----------------------
 
-The tables of these notes belong to release-1. From a new final layout,
+The tables of these notes belong to release-4. From a new final layout,
 ``make views integration-tables`` writes the pin, supply and insertion-delay
 tables again, ``make check-views`` the read-back and the comparison with
 flat timing, and ``make check-clock-layers`` the clock-trunk count. The

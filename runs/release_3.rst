@@ -28,5 +28,9 @@ buffer then drove the long wire to ``place16283`` and the diodes at
     place16283/A                            0.80    0.87   -0.07 (VIOLATED)
     fanout21499/X                           0.80    0.86   -0.06 (VIOLATED)
 
-The ECO stage now repairs slew once more after hold repair, as the clock
-tree and routing stages already did, and release-4 is the run of that flow.
+A second slew repair after hold repair was tried on the routed database of
+release-3 and did not help: the new net had no extracted parasitics in the
+ECO session, and its estimate stayed under the limit. Slew and capacitance
+are repaired before routing and met sign-off in release-2, so the ECO stage
+now repairs setup and hold only (commit 72594db), and release-4 is the run
+of that flow.

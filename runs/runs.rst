@@ -164,6 +164,25 @@ the standard-cell area of the database after the stage, macros excluded.
      - router 0; clock-layer report 0 segments
      - not recorded
 
+   * - release-3
+     - 10 buses, commit 0ca2f08 from a clean checkout beside the locked limits, ECO stage on
+     - final layout, views, whole sign-off
+     - +0.777 (sign-off)
+     - 0
+     - +0.078 fast (sign-off); +0.046 fast (views)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; sign-off electrical failed (9 pins at 0.842 ns slew)
+     - 663,390
+   * - release-4
+     - 10 buses, commit 72594db from a clean checkout beside the locked limits, ECO stage on timing only
+     - final layout, views, whole sign-off
+     - +0.778 (sign-off)
+     - 0
+     - +0.078 fast (sign-off); +0.046 fast (views)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; clock-layer report 0 segments
+     - 663,350
+
 Records
 -------
 
@@ -174,6 +193,13 @@ Records
 * *Whole sign-off with the trunks routed first* (release-2, eco-1): the
   first whole run of the trunk-first flow, SIGNOFF PASS with every own check
   passing, and the views' hold miss that put the ECO stage into the flow.
+
+* *Release 1.0 sign-off* (release-4): SIGNOFF PASS with every own check,
+  the clock-layer report and the read-back of the views passing.
+
+* *Whole sign-off with the ECO stage* (release-3): the electrical failure
+  that the ECO stage's slew repair caused, and why that stage now repairs
+  timing only.
 
 * *Whole sign-off from a clean checkout* (release-1): ``make signoff`` on
   the refitted outline, SIGNOFF PASS, and the own checks with the

@@ -12,47 +12,67 @@ two pages of voice parameters, the phases and the decimator's delay lines.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of run release-1, drawn by
+The picture is the routed design of run release-4, drawn by
 `make route-image` (table SRAMs along the north edge, parameter, phase and
 delay-line SRAMs along the south edge, the logic in the channel between
 them).
 
-## Targets and results
+## Release 1.0
 
-The sign-off command gives **SIGNOFF PASS** on the layout of run release-1,
-a whole `make signoff` from a clean checkout of commit 454d950 (record in
-`runs/release_1.rst`, figures in `runs/signoff.csv`). The design is **not
-signed off** as a whole, because one of the project's own checks fails: the
-clock-layer report finds trunk segments off Metal4 and Metal5 (see Open
-items). Every figure below comes from release-1 unless its source names another
-run. This is one flat level, so its own timing is the flat timing.
+Release 1.0 is signed off by run release-4: a whole `make signoff` from a
+clean checkout of commit 72594db beside the locked limits (record in
+`runs/release_4.rst`, figures in `runs/signoff.csv`). The commits after
+72594db add the abstract route test (`make check-abstract`) and documents,
+and change no stage of `make` or `make signoff`. The sign-off command
+gave **SIGNOFF PASS** and every check of the project's own passed, the
+clock-layer report among them, so the block is signed off at its targets.
+`signoff run signoff/dockage_wto.toml --release` was run on the same
+database, and its verdict is in the record. Every figure below comes from release-4. This is one flat
+level, so its own timing is the flat timing.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | func +0.865 ns, shift +3.094 ns; typical +4.406 ns, fast +6.197 ns | sign-off slack |
-| hold, slow and fast | met in both modes | slow +0.291 ns, fast +0.032 ns (func and shift) | sign-off slack |
-| core clock skew | at most 0.6 ns over every sink, SRAM clock pins included | 0.515 ns slow, 0.255 ns fast, both modes | `make check-clocks` |
-| clock slew | at most 0.4 ns at every tree pin | 0.241 ns slow, 0.162 ns fast (8,069 pins); 82 ps at typical in sign-off | `make check-clocks`, sign-off clocks |
-| clock trunks on Metal4/Metal5 at double width | every non-leaf clock net | **fails**: 830 segments on 403 of 710 trunk nets below Metal4 (pending) | `make check-clock-layers` |
-| data slew | 0.8 ns | 0 pins over; worst 0.526 ns at an SRAM address pin (its own limit 0.595 ns) | sign-off electrical |
+| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | func +0.778 ns, shift +2.892 ns; typical +4.356 ns, fast +6.216 ns | sign-off slack |
+| hold, slow and fast | met in both modes | slow +0.297 ns, fast +0.078 ns (func and shift) | sign-off slack |
+| core clock skew | at most 0.6 ns over every sink, SRAM clock pins included | 0.518 ns slow, 0.240 ns fast, both modes | `make check-clocks` |
+| clock slew | at most 0.4 ns at every tree pin | 0.205 ns slow, 0.128 ns fast (8,067 pins); 82 ps at typical in sign-off | `make check-clocks`, sign-off clocks |
+| clock trunks | every clock net above the leaves on Metal4 and Metal5 at double width and double spacing | all 710 trunk nets: 0 segments below Metal4, 28,362 um on Metal4 and 65,472 um on Metal5, every one at double width | `make check-clock-layers` |
+| data slew | 0.8 ns | 0 pins over; worst 0.524 ns at an SRAM address pin (its own limit 0.595 ns) | sign-off electrical |
 | frame interval | at most 2,048 cycles | 2,048 (`bench_frame_cycles`) | sign-off bench |
-| planned size | about 30,000 logic cells | 27,441 logic cells (buffers and ties aside); 40,151 cells placed and routed | sign-off size, `make check-utilization` |
-| outline | exactly 4:1, 52% utilization | die 4181.94 x 1045.49 um, core 4141.44 x 994.14 um; 52.02% | `make check-utilization` |
-| routed standard-cell area | basis of the frozen outline | 662,417 um2 on the trial outline (route-5); 663,252 um2 on the frozen one | `runs/runs.rst` |
-| static IR drop | 3% per rail, fed from the TopMetal1 pins | VDD 0.027%, VSS 0.034% at 39.68 mW (workload, typical) | sign-off ir, power |
-| DRC, LVS | clean | 0 markers (3 of 3), 13 of 13 | sign-off drc, lvs |
+| planned size | about 30,000 logic cells | 27,453 logic cells (sign-off `synth_cells`); 40,137 cells placed and routed | sign-off size, `make check-utilization` |
+| outline | exactly 4:1, 52% utilization, die area at most 4,372,200 um2 | die 4181.94 x 1045.49 um (4,372,156 um2), core 4141.44 x 994.14 um; 52.02% | `make check-utilization`, sign-off goals |
+| static IR drop | 3% per rail, fed from the TopMetal1 pins | VDD 0.027%, VSS 0.034% at 39.65 mW (workload, typical) | sign-off ir, power |
+| DRC, LVS, antennas | clean, no waiver | 0 markers (3 of 3), 13 of 13, 1 of 1 | sign-off drc, lvs, antenna |
 | TopMetal2 | none in the block | no shape, TM2.bR 0 markers | `make check-gds` |
 | scan | every flop in a chain, chains by domain | 10 chains, 4,678 flops, all shift | `make check-scan` |
 | reset | no unknown control output after reset | 0 unknown in 30 samples | `make check-reset` |
 | structure, crossings, equivalence | pass | 7 of 7, 11 of 11, 6 of 6 | sign-off |
-| gate-level simulation | every run from random starts | 12 runs each on the synthesized and the final netlist, from three random SRAM starts and all ones | sign-off gatesim |
-| bench | every run passes | 12 of 12 runs, sign-off bench 17 of 17 | sign-off bench |
+| gate-level simulation | every run from random starts | 24 of 24 (12 runs each on the synthesized and the final netlist) | sign-off gatesim |
+| bench | every run passes | sign-off bench 17 of 17 | sign-off bench |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | lines 99.9%, branches 98.7%; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
+| hand-off views | GDS, LEF, Liberty and SPEF at slow and fast, netlist, SDC of both modes, clock-trunk report | all built and read back | `make views`, `make check-views` |
 
-The equivalence check passed with a note that 184 of 16,350 compare points
-(in the decimator's multipliers) rest on 20,000 random cycles, not on a
-proof. The lock check was not applicable in the clean clone, which had no
-locked limits beside it; in the repository it passes.
+## Closed and open
+
+Closed in release-4: setup and hold at the slow and fast aged corners in
+both modes, skew, clock and data slew, every clock trunk on Metal4 and
+Metal5 at double width, static IR drop, DRC and LVS without waiver,
+utilization on the frozen outline, no TopMetal2, and the read-back of the
+views. `signoff/pending` lists nothing.
+
+Known limits, none of them a failed check:
+
+* The equivalence check passed with a note that 184 of 16,350 compare
+  points (in the decimator's multipliers) rest on 20,000 random cycles, not
+  on a proof.
+* The timing models (`build/views/*.lib`) carry no derate and are written
+  for the functional mode only. They favour the chip by up to 0.40 ns (AHB input setup)
+  at the slow corner against flat timing with the derate (`make check-views`);
+  the integration notes give the margins to hold back.
+* Double spacing of the trunks is kept by the router (the trunk rule among
+  the trunks, and held shapes grown by the rule's extra spacing against the
+  signal nets); no check of the project's own measures it.
+* The fast-corner hold margin, +0.078 ns at a table SRAM address input, is the thinnest of the design.
 
 ## RTL freeze
 
@@ -65,14 +85,14 @@ reason from a report, a review or a failing test.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification, interface (ports and registers), design review, verification plan |
+| `doc/` | specification, interface (ports and registers), integration notes, design review, verification plan |
 | `rtl/` | Verilog, one module per file; `wto_halfband_rom.v` is generated by `model/halfband_design.py` |
 | `model/` | bit-exact reference model, halfband design, generator of the bench's data cases |
 | `tb/` | self-checking top-level testbench |
 | `tests/cases/` | data cases generated by `model/make_cases.py` |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `dockage_wto.sdc` for the flow |
-| `flow/` | Yosys and OpenROAD Tcl, one script per stage, and the make fragments |
-| `scripts/` | the project's own checks: floorplan, scan shift, reset, clocks, clock layers, GDS, utilization |
+| `flow/` | Yosys and OpenROAD Tcl, one script per stage (routing in four sessions), and the make fragments |
+| `scripts/` | the project's own checks (floorplan, scan shift, reset, clocks, clock layers, GDS, utilization) and the read-back of the views |
 | `signoff/` | sign-off configuration, the locked limits, pending items |
 | `runs/` | run table, run records and layout pictures |
 
@@ -88,34 +108,24 @@ unconstrained endpoints, constraints that match nothing, illegal macros and
 loose supply pins (`make check-place`), the four-state reset simulation
 (`make check-reset`), a scan shift through every chain of the placed
 netlist (`make check-scan`), `signoff run --early` on the placed database,
-and the floorplan and scan check (`make check-floorplan`). It takes about
-ten minutes.
+and the floorplan and scan check (`make check-floorplan`). It took 14
+minutes on a clean clone of commit 2eb679c with an empty home directory.
 
-`make` builds the data cases, the netlist, the layout through fill and GDS
-(`build/final/`) and the hand-off views (`build/views/`: LEF, Liberty and
-SPEF at the slow and fast corners, the netlist and the SDC with the
-derates). `make signoff` does the same and then runs the sign-off command
-and the project's own checks (`make checks`); from a clean checkout it took
-88 minutes on 15 cores in run release-1. OpenROAD runs with `THREADS`
-threads (4 unless set; release-1 used 8), and a stage reruns only when the
-content of its inputs changes.
+`make` builds the data cases, the netlist, the layout through the ECO stage,
+fill and GDS (`build/final/`) and the hand-off views (`build/views/`). The
+routing stage runs four OpenROAD sessions: global routing and repair, the
+clock trunks alone on Metal4 and Metal5 with their antenna rounds, the
+notches beside the trunks' pin stacks, and the signal nets around the held
+trunks. `make signoff` does the same and then runs the sign-off command, the
+project's own checks (`make checks`), the read-back of the views
+(`make check-views`) and the tables of the integration notes
+(`make integration-tables`); from a clean checkout it took 79
+minutes on 15 cores in run release-4. OpenROAD runs with `THREADS` threads
+(4 unless set; release-4 used 8), and a stage reruns only when the content
+of its inputs changes.
 
 Tools the project needs, as installed on the build machine: the `signoff`
-command (the project's sign-off), Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the
-IHP SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow scripts' IHP
-platform under `$FLOW_HOME` (its RC settings).
-
-## Open items
-
-The open items with their figures are listed in `signoff/pending`:
-
-* the clock-layer report (`make check-clock-layers`) fails on 830 wire
-  segments of 403 clock trunk nets that lie on Metal2 or Metal3 beyond the
-  2 um allowed for pin access. Most are 2 to 7 um jogs at buffer and
-  clock-gate pins where no Metal4 track was free over the pin; 63 are longer
-  than 8 um, the longest 80.64 um on Metal3 beside the south SRAM row. Every
-  Metal4 and Metal5 segment of the trunks is at double width. A step that
-  re-routes the failing trunks with tighter guides reached 547 at best (run
-  layers-2, not signed off) and was not taken into the flow; the causes and
-  the trials are in `runs/clock_layers.rst`.
+command (the project's sign-off), Yosys with `read_slang`, OpenROAD and
+OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, GNU
+make, and the IHP SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow
+scripts' IHP platform under `$FLOW_HOME` (its RC settings).
