@@ -56,6 +56,16 @@ fell from 0.241 to 0.205 ns, and the sign-off hold at fast rose from
 The release bars
 ----------------
 
-``signoff run signoff/dockage_wto.toml --release`` was started on the same
-build after the whole run, with its own output folder. Its verdict was not
-in when this record was written.
+``signoff run signoff/dockage_wto.toml --release -j 8`` was then run on the
+same build, with its own output folder. It took 14 minutes and gave SIGNOFF
+PASS, with the record check comparing the run's figures with the
+``runs/signoff.csv`` that the whole run had written::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 802 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dockage_wto: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The whole run's DRC had run the kit's extra rules too (2603 s), and they
+passed there.

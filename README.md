@@ -26,9 +26,10 @@ clean checkout of commit 72594db beside the locked limits (record in
 and change no stage of `make` or `make signoff`. The sign-off command
 gave **SIGNOFF PASS** and every check of the project's own passed, the
 clock-layer report among them, so the block is signed off at its targets.
-`signoff run signoff/dockage_wto.toml --release` was run on the same
-database, and its verdict is in the record. Every figure below comes from release-4. This is one flat
-level, so its own timing is the flat timing.
+`signoff run signoff/dockage_wto.toml --release` on the same build gave
+**SIGNOFF PASS** as well (30 passed, the record check among them). Every
+figure below comes from release-4. This is one flat level, so its own
+timing is the flat timing.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -66,13 +67,15 @@ Known limits, none of them a failed check:
   points (in the decimator's multipliers) rest on 20,000 random cycles, not
   on a proof.
 * The timing models (`build/views/*.lib`) carry no derate and are written
-  for the functional mode only. They favour the chip by up to 0.40 ns (AHB input setup)
-  at the slow corner against flat timing with the derate (`make check-views`);
-  the integration notes give the margins to hold back.
+  for the functional mode only. They favour the chip by up to 0.40 ns (AHB
+  input setup) at the slow corner against flat timing with the derate
+  (`make check-views`), and the integration notes give the margins to hold
+  back.
 * Double spacing of the trunks is kept by the router (the trunk rule among
   the trunks, and held shapes grown by the rule's extra spacing against the
   signal nets); no check of the project's own measures it.
-* The fast-corner hold margin, +0.078 ns at a table SRAM address input, is the thinnest of the design.
+* The fast-corner hold margin, +0.078 ns at a table SRAM address input,
+  is the thinnest of the design.
 
 ## RTL freeze
 
