@@ -66,6 +66,11 @@ reason = "the scan chains are stitched after floorplanning, and test_mode only b
 [power]
 workload = "test=workload"
 
+# release 1.1: 15% below release 1.0 over the sustained frames (58.25 mW)
+[[goal]]
+figure = "power_mw"
+max = 49.5
+
 # crossings between the domains
 [[crossing]]
 scheme = "synchroniser"
