@@ -59,15 +59,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Left to choose, the tree builder made every branch and repeater a buf_16
+# (985 of them, 60% of the tree's power in trial tree-base). buf_8 branches
+# every 200 um on the Metal4/Metal5 trunks and buf_2 leaves kept skew and
+# slew and took a third off the tree's power (trials tree-1 to tree-9).
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
-  -sink_clustering_buffer sg13g2_buf_4 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 200 \
   -apply_ndr none \
   -dont_use_dummy_load \
   -repair_clock_nets
