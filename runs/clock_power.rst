@@ -24,8 +24,8 @@ trial      change against release 1.0's tree              clock mW   core skew  
                                                                      with SRAMs
 =========  ===========================================  =========  ==========  ===========  ==========  ==========
 tree-base  none                                           14.78      0.424       0.240        +0.223      +0.144
-tree-1     repeaters every 200 um                         13.50      n/r         n/r          n/r         n/r
-tree-2     no ``buf_16`` in the buffer list                12.98      n/r         n/r          n/r         n/r
+tree-1     repeaters every 200 um                         13.50      0.383       0.276        +0.411      +0.183
+tree-2     no ``buf_16`` in the buffer list                12.98      0.353       0.240        +0.120      +0.185
 tree-3     200 um, ``buf_8`` as tree buffer                13.50      0.385       0.293        +0.409      +0.127
 tree-5     200 um, ``buf_8`` as root, tree and list top    9.97       0.411       0.247        +0.408      +0.073
 tree-6     as tree-5 with ``buf_4`` as tree buffer         9.92       0.400       0.222        +0.188      +0.118
@@ -34,7 +34,7 @@ tree-8     tree-5 with ``repair_timing -recover_power``    9.97       0.411     
 tree-9     tree-5 with ``buf_2`` leaves                    9.60       0.418       0.229        +0.331      +0.136
 =========  ===========================================  =========  ==========  ===========  ==========  ==========
 
-(n/r: not recorded for that trial.) Tree-2 showed that the tree builder
+Tree-2 showed that the tree builder
 takes its branch buffers from the root buffer unless a tree buffer is given:
 490 ``buf_16`` stayed. Tree-4 (tree-3 with two levels of sink clustering)
 built exactly tree-3's tree and is left out. In tree-7 the ``buf_2``
