@@ -6,9 +6,9 @@ CLOCK_SPEF_DIR ?= $(BUILD_DIR)/views
 UTILIZATION_TARGET ?= 52
 PYTHON_EXE ?= python3
 
-.PHONY: checks check-scan check-reset check-clocks check-clock-layers check-gds check-utilization
+.PHONY: checks check-scan check-reset check-clocks check-clock-layers check-clock-spacing check-clock-spacing-intruder check-gds check-utilization
 
-checks: check-reset check-scan check-clocks check-clock-layers check-gds check-utilization
+checks: check-reset check-scan check-clocks check-clock-layers check-clock-spacing check-gds check-utilization
 
 # every scan chain of the layout's netlist shifts
 check-scan: $(SCAN_ODB) scripts/scan_shift_sim scripts/scan_shift_tb.v
@@ -41,6 +41,29 @@ check-clock-layers: $(CHECK_ODB) scripts/clock_layers.tcl
 	  status=$$?; grep -E "^(FAIL|note|clock_layers|[0-9]+ trunk)" $(CHECKS_DIR)/clock_layers.log | tail -40; \
 	  echo "trunk nets by layer: $(CHECKS_DIR)/clock_layers.log"; \
 	  grep -q "clock_layers: PASS" $(CHECKS_DIR)/clock_layers.log && test $$status -eq 0
+
+# trunk shapes on Metal4 and Metal5 at twice the minimum spacing from other nets
+check-clock-spacing: $(CHECK_ODB) scripts/clock_spacing.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@BUILD_DIR=$(BUILD_DIR) ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit scripts/clock_spacing.tcl > $(CHECKS_DIR)/clock_spacing.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|note|clock_spacing|Metal[45]:|[0-9]+ (trunk|pairs)|smallest|run time)" $(CHECKS_DIR)/clock_spacing.log | tail -40; \
+	  echo "clock spacing log: $(CHECKS_DIR)/clock_spacing.log"; \
+	  grep -q "clock_spacing: PASS" $(CHECKS_DIR)/clock_spacing.log && test $$status -eq 0
+
+# The spacing check on a copy of the database with one signal wire drawn
+# 0.30 um beside a trunk on Metal5. The target passes only when the check
+# fails on that wire.
+SPACING_INTRUDER_ODB = $(CHECKS_DIR)/clock_spacing_intruder.odb
+
+check-clock-spacing-intruder: $(CHECK_ODB) scripts/clock_spacing.tcl tests/cases/clock_spacing_intruder.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@ODB=$(CHECK_ODB) OUT=$(SPACING_INTRUDER_ODB) $(OPENROAD) -no_init -exit tests/cases/clock_spacing_intruder.tcl > $(CHECKS_DIR)/clock_spacing_intruder.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/clock_spacing_intruder.log; exit 1; }
+	@grep "^intruder:" $(CHECKS_DIR)/clock_spacing_intruder.log
+	@BUILD_DIR=$(BUILD_DIR) ODB=$(SPACING_INTRUDER_ODB) $(OPENROAD) -no_init -exit scripts/clock_spacing.tcl > $(CHECKS_DIR)/clock_spacing_intruder_check.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|clock_spacing|[0-9]+ (trunk|pairs)|smallest)" $(CHECKS_DIR)/clock_spacing_intruder_check.log; \
+	  net=$$(sed -n 's/^intruder: \([^ ]*\) .*/\1/p' $(CHECKS_DIR)/clock_spacing_intruder.log); \
+	  test $$status -ne 0 && grep "^FAIL Metal5 " $(CHECKS_DIR)/clock_spacing_intruder_check.log | grep -q -F " to $$net"
 
 # no TopMetal2, and TM2.bR should any appear
 check-gds: $(CHECK_GDS) scripts/gds_checks.py
