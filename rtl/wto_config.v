@@ -262,7 +262,16 @@ module wto_config (
   end
 
   // targets of the command
-  always @(posedge clk or negedge rst_n) begin
+  wire target_clk;
+
+  wto_icg u_target_gate (
+    .clk(clk),
+    .enable(decode | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(target_clk)
+  );
+
+  always @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
       target_lo <= 1'b0;
       target_hi <= 1'b0;
@@ -272,7 +281,7 @@ module wto_config (
       read_half <= 1'b0;
       flip_page <= 1'b0;
       mark_pending <= 1'b0;
-    end else if (decode) begin
+    end else begin
       target_lo <= param_access && (!word[1] || voice_copy);
       target_hi <= param_access && (word[1] || voice_copy);
       target_phase <= in_phase;
@@ -304,7 +313,16 @@ module wto_config (
   end
 
   // request addresses and write flags
-  always @(posedge clk or negedge rst_n) begin
+  wire address_clk;
+
+  wto_icg u_address_gate (
+    .clk(clk),
+    .enable(decode | issue | clear_step | (state == E_TAKE) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(address_clk)
+  );
+
+  always @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       param_we <= 1'b0;
       param_addr <= 8'd0;
@@ -558,8 +576,16 @@ module wto_config (
   wire [16:0] sec_sum = {1'b0, sec_count} + {15'd0, sec_inc};
   wire [16:0] ded_sum = {1'b0, ded_count} + {15'd0, ded_inc};
   wire [16:0] overrun_sum = {1'b0, overrun_count} + {16'd0, overrun_pulse};
+  wire        count_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  wto_icg u_count_gate (
+    .clk(clk),
+    .enable((|sec_inc) | (|ded_inc) | overrun_pulse | register_write | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sec_count <= 16'd0;
       ded_count <= 16'd0;

@@ -202,19 +202,35 @@ module wto_decimator #(
       delay_en <= 1'b0;
       delay_we <= 1'b0;
       delay_addr <= 10'd0;
-      delay_wdata <= 32'd0;
     end else begin
       delay_en <= result_write | input_busy | engine_run;
       delay_we <= result_write | input_busy;
       if (result_write) begin
         delay_addr <= result_address;
-        delay_wdata <= {{8{result_value[23]}}, result_value};
       end else if (input_busy) begin
         delay_addr <= input_address;
-        delay_wdata <= {{8{input_sample[23]}}, input_sample};
       end else if (engine_run) begin
         delay_addr <= read_address;
       end
+    end
+  end
+
+  wire write_clk;
+
+  wto_icg u_write_gate (
+    .clk(clk),
+    .enable(result_write | input_busy | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(write_clk)
+  );
+
+  always @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_wdata <= 32'd0;
+    end else if (result_write) begin
+      delay_wdata <= {{8{result_value[23]}}, result_value};
+    end else begin
+      delay_wdata <= {{8{input_sample[23]}}, input_sample};
     end
   end
 
@@ -282,8 +298,17 @@ module wto_decimator #(
     end
   end
 
-  // read pointers
-  always @(posedge gclk or negedge rst_n) begin
+  // read pointers, clocked when a stage is done
+  wire pointer_clk;
+
+  wto_icg u_pointer_gate (
+    .clk(clk),
+    .enable(stage_done | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(pointer_clk)
+  );
+
+  always @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_slot[0] <= 5'd0;
       newest_slot[1] <= 5'd0;
@@ -293,7 +318,7 @@ module wto_decimator #(
       center_slot[1] <= EVEN2 + 1 - K2;
       center_slot[2] <= EVEN3 + 1 - K3;
       center_slot[3] <= EVEN4 + 1 - K4;
-    end else if (stage_done) begin
+    end else begin
       case (engine_stage)
         2'd0: begin
           newest_slot[0] <= next_slot(newest_slot[0], ODD1);
@@ -315,8 +340,17 @@ module wto_decimator #(
     end
   end
 
-  // write pointers of stages 2 to 4
-  always @(posedge gclk or negedge rst_n) begin
+  // write pointers of stages 2 to 4, clocked when a stage's results are written
+  wire target_clk;
+
+  wto_icg u_target_gate (
+    .clk(clk),
+    .enable(target_done | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(target_clk)
+  );
+
+  always @(posedge target_clk or negedge rst_n) begin
     if (!rst_n) begin
       target_odd[1] <= 1'b0;
       target_odd[2] <= 1'b0;
@@ -327,7 +361,7 @@ module wto_decimator #(
       target_even_slot[1] <= 5'd0;
       target_even_slot[2] <= 5'd0;
       target_even_slot[3] <= 5'd0;
-    end else if (target_done) begin
+    end else begin
       case (target)
         2'd1: begin
           target_odd[1] <= ~target_odd[1];
@@ -425,16 +459,38 @@ module wto_decimator #(
   wire signed [41:0] sum_high_low = {{8{product_high_low[21]}}, product_high_low, 12'd0};
   wire signed [41:0] sum_high_high = {product_high_high[20:0], 21'd0};
 
-  always @(posedge gclk) begin
+  // each step is clocked only when its tag holds a read
+  wire [3:0] step_clk;
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : step
+      wto_icg u_gate (
+        .clk(clk),
+        .enable(tag_valid[k + 1]),
+        .scan_en(scan_en),
+        .gclk(step_clk[k])
+      );
+    end
+  endgenerate
+
+  always @(posedge step_clk[0]) begin
     coefficient <= rom_coefficient;
+  end
+
+  always @(posedge step_clk[1]) begin
     product_low_low <= sample_low * coefficient_low;
     product_low_high <= sample_low * coefficient_high;
     product_high_low <= sample_high * coefficient_low;
     product_high_high <= sample_high * coefficient_high;
+  end
+
+  always @(posedge step_clk[2]) begin
     product <= sum_low_low + sum_low_high + sum_high_low + sum_high_high;
-    if (tag_valid[4]) begin
-      accumulator <= tag_first[4] ? product : accumulator + product;
-    end
+  end
+
+  always @(posedge step_clk[3]) begin
+    accumulator <= tag_first[4] ? product : accumulator + product;
   end
 
   // round and saturate
@@ -448,26 +504,51 @@ module wto_decimator #(
   always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       result_write <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_write <= tag_valid[5] & ~final_stage;
+      result_valid <= tag_valid[5] & final_stage;
+    end
+  end
+
+  wire output_clk;
+  wire final_clk;
+
+  wto_icg u_output_gate (
+    .clk(clk),
+    .enable(tag_valid[5] | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(output_clk)
+  );
+
+  wto_icg u_final_gate (
+    .clk(clk),
+    .enable((tag_valid[5] & final_stage) | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(final_clk)
+  );
+
+  always @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_stage <= 2'd0;
       result_target_bus <= 4'd0;
       result_value <= 24'd0;
-      result_valid <= 1'b0;
+    end else begin
+      result_stage <= tag_stage[5];
+      result_target_bus <= tag_bus[5];
+      result_value <= saturated;
+    end
+  end
+
+  always @(posedge final_clk or negedge rst_n) begin
+    if (!rst_n) begin
       result_bus <= 4'd0;
       result_data <= 24'd0;
       result_last <= 1'b0;
     end else begin
-      result_write <= tag_valid[5] & ~final_stage;
-      result_valid <= tag_valid[5] & final_stage;
-      if (tag_valid[5]) begin
-        result_stage <= tag_stage[5];
-        result_target_bus <= tag_bus[5];
-        result_value <= saturated;
-      end
-      if (tag_valid[5] & final_stage) begin
-        result_bus <= tag_bus[5];
-        result_data <= saturated;
-        result_last <= tag_bus[5] == LAST_BUS;
-      end
+      result_bus <= tag_bus[5];
+      result_data <= saturated;
+      result_last <= tag_bus[5] == LAST_BUS;
     end
   end
 

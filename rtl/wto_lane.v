@@ -39,16 +39,17 @@ module wto_lane (
 
   // valid[k] and the sk_ registers hold a voice in its cycle k
   reg  [16:0] valid;
-  reg  [16:0] tick_end;
-  reg  [16:0] frame_end;
+  reg  [2:0]  tick_end;
+  reg  [2:0]  frame_end;
 
   assign busy = (|valid) | mix_valid;
 
+  wire lane_enable = issue_valid | busy | ~rst_n;
   wire lane_clk;
 
   wto_icg u_lane_gate (
     .clk(clk),
-    .enable(issue_valid | busy | ~rst_n),
+    .enable(lane_enable),
     .scan_en(scan_en),
     .gclk(lane_clk)
   );
@@ -62,9 +63,29 @@ module wto_lane (
   end
 
   always @(posedge lane_clk) begin
-    tick_end <= {tick_end[15:0], issue_tick_end};
-    frame_end <= {frame_end[15:0], issue_frame_end};
+    tick_end <= {tick_end[1:0], issue_tick_end};
+    frame_end <= {frame_end[1:0], issue_frame_end};
   end
+
+  // the registers of cycle k are clocked only when a voice enters that cycle, so
+  // the bubble slots leave them still; the sec-ded pair shares one gate for
+  // cycles 9 and 10
+  wire [16:0] entering = {valid[15:0], issue_valid};
+  wire [16:0] stage_clk;
+
+  genvar k;
+  generate
+    for (k = 0; k < 17; k = k + 1) begin : stage
+      if (k != 7 && k != 10) begin : gate
+        wto_icg u_gate (
+          .clk(clk),
+          .enable(k == 9 ? entering[9] | entering[10] : entering[k]),
+          .scan_en(scan_en),
+          .gclk(stage_clk[k])
+        );
+      end
+    end
+  endgenerate
 
   // issue: parameter and phase read requests
   wire [127:0] page_table = {8'd0, active_page};
@@ -74,7 +95,7 @@ module wto_lane (
   reg        request_page;
   reg        s0_committed;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[0]) begin
     request_voice <= issue_voice;
     request_page <= page_table[issue_voice];
     s0_committed <= committed_table[issue_voice];
@@ -91,9 +112,12 @@ module wto_lane (
   reg  [6:0] s2_voice;
   reg        s2_committed;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[1]) begin
     s1_voice <= request_voice;
     s1_committed <= s0_committed;
+  end
+
+  always @(posedge stage_clk[2]) begin
     s2_voice <= s1_voice;
     s2_committed <= s1_committed;
   end
@@ -111,7 +135,7 @@ module wto_lane (
   wire [6:0]  master = param_hi_rdata[54:48];
 
   // cycle 2: phase update and hard sync
-  reg  [119:0] wrap_flag;
+  wire [119:0] wrap_flag;
   wire [127:0] wrap_table = {8'd0, wrap_flag};
 
   wire [23:0] phase = phase_rdata[23:0];
@@ -122,23 +146,15 @@ module wto_lane (
   wire        wrap = s2_committed & ~sync & phase_sum[24];
 
   reg         s3_wrap;
-  reg  [3:0]  s3_bus;
-  reg         s3_set;
-  reg         s3_table_read;
-  reg  [15:0] s3_gain;
   reg  [11:0] s3_position;
   reg  [15:0] s3_knee;
   reg  [15:0] s3_slope0;
   reg  [15:0] s3_slope1;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[3]) begin
     phase_write_addr <= {1'b0, s2_voice};
     phase_wdata <= {8'd0, next_phase};
     s3_wrap <= wrap;
-    s3_bus <= s2_committed ? bus : 4'd0;
-    s3_set <= set;
-    s3_table_read <= s2_committed & table_valid[set];
-    s3_gain <= gain;
     s3_position <= position;
     s3_knee <= knee;
     s3_slope0 <= slope0;
@@ -147,23 +163,89 @@ module wto_lane (
 
   assign phase_write_en = valid[3];
 
-  // cycle 3: wrap flag of the voice, on its own gate
-  wire wrap_clk;
+  // fields used unchanged in cycles 5 to 15
+  // they are written once into a ring of entries at the end of cycle 2 and read
+  // back by distance, so each entry is clocked once per 13 lane cycles instead
+  // of shifting through every stage
+  localparam VOICE_DEPTH = 13;
+  localparam VOICE_BITS = 24;
 
-  wto_icg u_wrap_gate (
-    .clk(clk),
-    .enable(valid[3] | ~rst_n),
-    .scan_en(scan_en),
-    .gclk(wrap_clk)
-  );
+  wire [VOICE_BITS-1:0]             voice_fields = {frame_end[2], tick_end[2], s2_committed & table_valid[set], set,
+                                                    s2_committed ? bus : 4'd0, gain};
+  wire [VOICE_DEPTH*VOICE_BITS-1:0] voice_entries;
+  reg  [VOICE_DEPTH-1:0]            voice_slot;
 
-  always @(posedge wrap_clk or negedge rst_n) begin
+  function [VOICE_BITS-1:0] voice_pick;
+    input [VOICE_DEPTH-1:0]            select;
+    input [VOICE_DEPTH*VOICE_BITS-1:0] entries;
+    integer n;
+    begin
+      voice_pick = {VOICE_BITS{1'b0}};
+      for (n = 0; n < VOICE_DEPTH; n = n + 1)
+        voice_pick = voice_pick | ({VOICE_BITS{select[n]}} & entries[VOICE_BITS*n +: VOICE_BITS]);
+    end
+  endfunction
+
+  always @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wrap_flag <= 120'd0;
+      voice_slot <= {{(VOICE_DEPTH-1){1'b0}}, 1'b1};
     end else begin
-      wrap_flag[phase_write_addr[6:0]] <= s3_wrap;
+      voice_slot <= {voice_slot[VOICE_DEPTH-2:0], voice_slot[VOICE_DEPTH-1]};
     end
   end
+
+  genvar i;
+  generate
+    for (i = 0; i < VOICE_DEPTH; i = i + 1) begin : voice_store
+      reg  [VOICE_BITS-1:0] entry;
+      wire                  entry_clk;
+
+      wto_icg u_gate (
+        .clk(clk),
+        .enable(lane_enable & voice_slot[i]),
+        .scan_en(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= voice_fields;
+      end
+
+      assign voice_entries[VOICE_BITS*i +: VOICE_BITS] = entry;
+    end
+  endgenerate
+
+  // a voice in cycle k reads the entry k - 2 slots behind the write slot
+  wire [VOICE_BITS-1:0] voice_at7 = voice_pick({voice_slot[4:0], voice_slot[12:5]}, voice_entries);
+  wire [VOICE_BITS-1:0] voice_at10 = voice_pick({voice_slot[7:0], voice_slot[12:8]}, voice_entries);
+  wire [VOICE_BITS-1:0] voice_at14 = voice_pick({voice_slot[11:0], voice_slot[12]}, voice_entries);
+  wire [VOICE_BITS-1:0] voice_at15 = voice_pick(voice_slot, voice_entries);
+
+  // cycle 3: wrap flag of the voice, in groups of eight voices on their own gates
+  genvar g;
+  generate
+    for (g = 0; g < 15; g = g + 1) begin : wrap_group
+      reg  [7:0] flags;
+      wire       group_clk;
+
+      wto_icg u_gate (
+        .clk(clk),
+        .enable((valid[3] & (phase_write_addr[6:3] == g)) | ~rst_n),
+        .scan_en(scan_en),
+        .gclk(group_clk)
+      );
+
+      always @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          flags <= 8'd0;
+        end else begin
+          flags[phase_write_addr[2:0]] <= s3_wrap;
+        end
+      end
+
+      assign wrap_flag[8*g +: 8] = flags;
+    end
+  endgenerate
 
   // cycle 3: bend segment
   wire [15:0] bend_x = phase_wdata[23:8];
@@ -172,20 +254,12 @@ module wto_lane (
   reg  [15:0] s4_operand;
   reg  [15:0] s4_slope;
   reg         s4_upper;
-  reg  [3:0]  s4_bus;
-  reg         s4_set;
-  reg         s4_table_read;
-  reg  [15:0] s4_gain;
   reg  [11:0] s4_position;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[4]) begin
     s4_operand <= upper ? bend_x - s3_knee : bend_x;
     s4_slope <= upper ? s3_slope1 : s3_slope0;
     s4_upper <= upper;
-    s4_bus <= s3_bus;
-    s4_set <= s3_set;
-    s4_table_read <= s3_table_read;
-    s4_gain <= s3_gain;
     s4_position <= s3_position;
   end
 
@@ -199,21 +273,13 @@ module wto_lane (
   reg         s5_upper;
   reg  [3:0]  s5_frame;
   reg  [8:0]  s5_weight;
-  reg  [3:0]  s5_bus;
-  reg         s5_set;
-  reg         s5_table_read;
-  reg  [15:0] s5_gain;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[5]) begin
     s5_bend_low <= bend_low[23:8];
     s5_bend_high <= bend_high[19:0];
     s5_upper <= s4_upper;
     s5_frame <= last_frame ? 4'd14 : s4_position[11:8];
     s5_weight <= last_frame ? 9'd256 : {1'b0, s4_position[7:0]};
-    s5_bus <= s4_bus;
-    s5_set <= s4_set;
-    s5_table_read <= s4_table_read;
-    s5_gain <= s4_gain;
   end
 
   // cycle 5: bend result, table requests
@@ -221,15 +287,9 @@ module wto_lane (
   wire [19:0] bend_sum = {4'd0, s5_bend_low} + s5_bend_high;
   wire [15:0] bend = bend_sum[19:4] ^ {s5_upper, 15'd0};
   wire [2:0]  even_frame = s5_frame[3:1] + {2'd0, s5_frame[0]};
-
-  reg         s6_odd_index;
-  reg  [7:0]  s6_fraction;
-  reg         s6_frame_odd;
-  reg  [8:0]  s6_weight;
-  reg  [3:0]  s6_bus;
-  reg         s6_set;
-  reg         s6_table_read;
-  reg  [15:0] s6_gain;
+  wire [VOICE_BITS-1:0] voice_at5 = voice_pick({voice_slot[2:0], voice_slot[12:3]}, voice_entries);
+  wire                  s5_set = voice_at5[20];
+  wire                  s5_table_read = voice_at5[21];
 
   always @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,59 +301,71 @@ module wto_lane (
     end
   end
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[6]) begin
     table_even_addr <= {even_frame, bend[15:9]};
     table_odd_addr <= {s5_frame[3:1], bend[15:9]};
-    s6_odd_index <= bend[8];
-    s6_fraction <= bend[7:0];
-    s6_frame_odd <= s5_frame[0];
-    s6_weight <= s5_weight;
-    s6_bus <= s5_bus;
-    s6_set <= s5_set;
-    s6_table_read <= s5_table_read;
-    s6_gain <= s5_gain;
   end
 
+  // table fields for cycles 7 to 12, written once at the end of cycle 5 in the same way
+  localparam TABLE_DEPTH = 7;
+  localparam TABLE_BITS = 29;
+
+  wire [TABLE_BITS-1:0]             table_fields = {s5_weight, s5_frame[3:1], bend[15:9], s5_frame[0], bend[7:0], bend[8]};
+  wire [TABLE_DEPTH*TABLE_BITS-1:0] table_entries;
+  reg  [TABLE_DEPTH-1:0]            table_slot;
+
+  function [TABLE_BITS-1:0] table_pick;
+    input [TABLE_DEPTH-1:0]            select;
+    input [TABLE_DEPTH*TABLE_BITS-1:0] entries;
+    integer n;
+    begin
+      table_pick = {TABLE_BITS{1'b0}};
+      for (n = 0; n < TABLE_DEPTH; n = n + 1)
+        table_pick = table_pick | ({TABLE_BITS{select[n]}} & entries[TABLE_BITS*n +: TABLE_BITS]);
+    end
+  endfunction
+
+  always @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_slot <= {{(TABLE_DEPTH-1){1'b0}}, 1'b1};
+    end else begin
+      table_slot <= {table_slot[TABLE_DEPTH-2:0], table_slot[TABLE_DEPTH-1]};
+    end
+  end
+
+  generate
+    for (i = 0; i < TABLE_DEPTH; i = i + 1) begin : table_store
+      reg  [TABLE_BITS-1:0] entry;
+      wire                  entry_clk;
+
+      wto_icg u_gate (
+        .clk(clk),
+        .enable(lane_enable & table_slot[i]),
+        .scan_en(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        entry <= table_fields;
+      end
+
+      assign table_entries[TABLE_BITS*i +: TABLE_BITS] = entry;
+    end
+  endgenerate
+
+  // a voice in cycle k reads the entry k - 5 slots behind the write slot
+  wire [TABLE_BITS-1:0] table_at7 = table_pick({table_slot[1:0], table_slot[6:2]}, table_entries);
+  wire [TABLE_BITS-1:0] table_at9 = table_pick({table_slot[3:0], table_slot[6:4]}, table_entries);
+  wire [TABLE_BITS-1:0] table_at10 = table_pick({table_slot[4:0], table_slot[6:5]}, table_entries);
+  wire [TABLE_BITS-1:0] table_at12 = table_pick(table_slot, table_entries);
+
   // cycles 6 and 7: table access
-  reg         s7_odd_index;
-  reg  [7:0]  s7_fraction;
-  reg         s7_frame_odd;
-  reg  [9:0]  s7_odd_address;
-  reg  [8:0]  s7_weight;
-  reg  [3:0]  s7_bus;
-  reg         s7_set;
-  reg         s7_table_read;
-  reg  [15:0] s7_gain;
-
   reg         s8_odd_index;
-  reg  [7:0]  s8_fraction;
-  reg         s8_frame_odd;
-  reg  [9:0]  s8_odd_address;
-  reg  [8:0]  s8_weight;
-  reg  [3:0]  s8_bus;
   reg         s8_set;
-  reg         s8_table_read;
-  reg  [15:0] s8_gain;
 
-  always @(posedge lane_clk) begin
-    s7_odd_index <= s6_odd_index;
-    s7_fraction <= s6_fraction;
-    s7_frame_odd <= s6_frame_odd;
-    s7_odd_address <= table_odd_addr;
-    s7_weight <= s6_weight;
-    s7_bus <= s6_bus;
-    s7_set <= s6_set;
-    s7_table_read <= s6_table_read;
-    s7_gain <= s6_gain;
-    s8_odd_index <= s7_odd_index;
-    s8_fraction <= s7_fraction;
-    s8_frame_odd <= s7_frame_odd;
-    s8_odd_address <= s7_odd_address;
-    s8_weight <= s7_weight;
-    s8_bus <= s7_bus;
-    s8_set <= s7_set;
-    s8_table_read <= s7_table_read;
-    s8_gain <= s7_gain;
+  always @(posedge stage_clk[8]) begin
+    s8_odd_index <= table_at7[0];
+    s8_set <= voice_at7[20];
   end
 
   // cycles 8 and 9: set select, sec-ded, pair select
@@ -307,7 +379,7 @@ module wto_lane (
   wire        odd_double;
 
   wto_lane_secded u_even_check (
-    .clk(lane_clk),
+    .clk(stage_clk[9]),
     .word(even_word),
     .odd_index(s8_odd_index),
     .pair(even_pair),
@@ -316,7 +388,7 @@ module wto_lane (
   );
 
   wto_lane_secded u_odd_check (
-    .clk(lane_clk),
+    .clk(stage_clk[9]),
     .word(odd_word),
     .odd_index(s8_odd_index),
     .pair(odd_pair),
@@ -324,44 +396,17 @@ module wto_lane (
     .double(odd_double)
   );
 
-  reg  [7:0]  s9_fraction;
-  reg         s9_frame_odd;
-  reg  [9:0]  s9_odd_address;
-  reg  [8:0]  s9_weight;
-  reg  [3:0]  s9_bus;
-  reg         s9_set;
-  reg         s9_table_read;
-  reg  [15:0] s9_gain;
-
-  reg  [7:0]  s10_fraction;
   reg         s10_frame_odd;
-  reg  [9:0]  s10_odd_address;
-  reg  [8:0]  s10_weight;
-  reg  [3:0]  s10_bus;
-  reg         s10_set;
-  reg         s10_table_read;
-  reg  [15:0] s10_gain;
 
-  always @(posedge lane_clk) begin
-    s9_fraction <= s8_fraction;
-    s9_frame_odd <= s8_frame_odd;
-    s9_odd_address <= s8_odd_address;
-    s9_weight <= s8_weight;
-    s9_bus <= s8_bus;
-    s9_set <= s8_set;
-    s9_table_read <= s8_table_read;
-    s9_gain <= s8_gain;
-    s10_fraction <= s9_fraction;
-    s10_frame_odd <= s9_frame_odd;
-    s10_odd_address <= s9_odd_address;
-    s10_weight <= s9_weight;
-    s10_bus <= s9_bus;
-    s10_set <= s9_set;
-    s10_table_read <= s9_table_read;
-    s10_gain <= s9_gain;
+  always @(posedge stage_clk[9]) begin
+    s10_frame_odd <= table_at9[9];
   end
 
   // cycle 10: error counts
+  wire [7:0]  s10_fraction = table_at10[8:1];
+  wire [9:0]  s10_odd_address = table_at10[19:10];
+  wire        s10_set = voice_at10[20];
+  wire        s10_table_read = voice_at10[21];
   wire        checked = valid[10] & s10_table_read;
   wire        even_corrected = checked & even_single;
   wire        odd_corrected = checked & odd_single;
@@ -380,12 +425,21 @@ module wto_lane (
   end
 
   // the odd word is checked last, so its location wins
-  always @(posedge lane_clk or negedge rst_n) begin
+  wire failed_clk;
+
+  wto_icg u_failed_gate (
+    .clk(clk),
+    .enable(odd_failed | even_failed | ~rst_n),
+    .scan_en(scan_en),
+    .gclk(failed_clk)
+  );
+
+  always @(posedge failed_clk or negedge rst_n) begin
     if (!rst_n) begin
       ded_address <= 12'd0;
     end else if (odd_failed) begin
       ded_address <= {s10_set, 1'b1, s10_odd_address};
-    end else if (even_failed) begin
+    end else begin
       ded_address <= {s10_set, 1'b0, even_address_frame, s10_odd_address[6:0]};
     end
   end
@@ -403,21 +457,15 @@ module wto_lane (
   reg  signed [18:0] s11_second_base;
   reg  signed [19:0] s11_second_step;
   reg  [7:0]         s11_fraction;
-  reg  [8:0]         s11_weight;
-  reg  [3:0]         s11_bus;
   reg                s11_audible;
-  reg  [15:0]        s11_gain;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[11]) begin
     s11_first_base <= first_left;
     s11_first_step <= first_right - first_left;
     s11_second_base <= second_left;
     s11_second_step <= second_right - second_left;
     s11_fraction <= s10_fraction;
-    s11_weight <= s10_weight;
-    s11_bus <= s10_bus;
     s11_audible <= s10_table_read & ~even_double & ~odd_double;
-    s11_gain <= s10_gain;
   end
 
   // cycle 11: interpolation multiplies
@@ -428,20 +476,14 @@ module wto_lane (
   reg  signed [19:0] s12_first_offset;
   reg  signed [18:0] s12_second_base;
   reg  signed [19:0] s12_second_offset;
-  reg  [8:0]         s12_weight;
-  reg  [3:0]         s12_bus;
   reg                s12_audible;
-  reg  [15:0]        s12_gain;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[12]) begin
     s12_first_base <= s11_first_base;
     s12_first_offset <= first_product[27:8];
     s12_second_base <= s11_second_base;
     s12_second_offset <= second_product[27:8];
-    s12_weight <= s11_weight;
-    s12_bus <= s11_bus;
     s12_audible <= s11_audible;
-    s12_gain <= s11_gain;
   end
 
   // cycle 12: interpolated samples a and c
@@ -451,17 +493,13 @@ module wto_lane (
   reg  signed [18:0] s13_first_value;
   reg  signed [19:0] s13_span;
   reg  [8:0]         s13_weight;
-  reg  [3:0]         s13_bus;
   reg                s13_audible;
-  reg  [15:0]        s13_gain;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[13]) begin
     s13_first_value <= first_value[18:0];
     s13_span <= second_value - first_value;
-    s13_weight <= s12_weight;
-    s13_bus <= s12_bus;
+    s13_weight <= table_at12[28:20];
     s13_audible <= s12_audible;
-    s13_gain <= s12_gain;
   end
 
   // cycle 13: crossfade multiply
@@ -469,31 +507,25 @@ module wto_lane (
 
   reg  signed [18:0] s14_first_value;
   reg  signed [19:0] s14_blend;
-  reg  [3:0]         s14_bus;
   reg                s14_audible;
-  reg  [15:0]        s14_gain;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[14]) begin
     s14_first_value <= s13_first_value;
     s14_blend <= span_product[27:8];
-    s14_bus <= s13_bus;
     s14_audible <= s13_audible;
-    s14_gain <= s13_gain;
   end
 
   // cycle 14: crossfaded sample y
   wire signed [19:0] blended = s14_first_value + s14_blend;
 
   reg  signed [18:0] s15_sample;
-  reg  [3:0]         s15_bus;
   reg                s15_audible;
   reg  [15:0]        s15_gain;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[15]) begin
     s15_sample <= blended[18:0];
-    s15_bus <= s14_bus;
     s15_audible <= s14_audible;
-    s15_gain <= s14_gain;
+    s15_gain <= voice_at14[15:0];
   end
 
   // cycle 15: gain partial products
@@ -505,12 +537,16 @@ module wto_lane (
   reg  signed [26:0] s16_gain_high;
   reg  [3:0]         s16_bus;
   reg                s16_audible;
+  reg                s16_tick_end;
+  reg                s16_frame_end;
 
-  always @(posedge lane_clk) begin
+  always @(posedge stage_clk[16]) begin
     s16_gain_low <= gain_low[27:8];
     s16_gain_high <= gain_high[26:0];
-    s16_bus <= s15_bus;
+    s16_bus <= voice_at15[19:16];
     s16_audible <= s15_audible;
+    s16_tick_end <= voice_at15[22];
+    s16_frame_end <= voice_at15[23];
   end
 
   // cycle 16: contribution to the mix buses
@@ -527,8 +563,8 @@ module wto_lane (
       mix_valid <= valid[16];
       mix_bus <= valid[16] ? s16_bus : 4'd0;
       mix_sample <= (valid[16] & s16_audible) ? gained[26:7] : 20'sd0;
-      mix_tick_end <= valid[16] & tick_end[16];
-      mix_frame_end <= valid[16] & frame_end[16];
+      mix_tick_end <= valid[16] & s16_tick_end;
+      mix_frame_end <= valid[16] & s16_frame_end;
     end
   end
 

@@ -84,6 +84,26 @@ The RTL is frozen as of commit 32daed0, the last change to `rtl/` and
 the outline from the routed cell area of route-5. Later RTL changes need a
 reason from a report, a review or a failing test.
 
+The RTL was changed after the freeze because of the power report. Over the
+sustained workload's frames (the bench's `workload_from_ns` to
+`workload_to_ns`) the layout of run release-4 draws 58.25 mW at the typical
+corner against a limit of 49.5 mW. Every SRAM access in that window is used,
+so the cause lies in flip-flops clocked in cycles in which they load nothing. The changes below
+keep every output in every cycle, and the bench and its data cases are
+unchanged.
+
+| file | change |
+| --- | --- |
+| `rtl/wto_lane.v` | Fields that pass unchanged down the pipeline are written once into rings of entries and read back by their distance, each entry on its own clock gate: gain, bus, set, table read, tick and frame end from cycle 2 (13 entries), fraction, index parity, frame parity, odd address and weight from cycle 5 (7 entries). |
+| `rtl/wto_lane.v` | Each pipeline stage is clocked only when a voice enters it, the wrap flags in 15 groups of eight voices, and the DED address only on a double error. |
+| `rtl/wto_decimator.v` | The multiply steps are clocked by the tag of the read that they serve, and the results, the write data and the read and write pointers by their load conditions. |
+| `rtl/wto_config.v` | The error and overrun counters, the request addresses and the command targets are clocked by their load conditions. |
+
+Counted from the gate enables in the bench's workload run, the flip-flops
+clocked in an average core cycle of the window fall from 2,238 to 1,493. The synthesis log gives 27,801 logic cells,
+4,779 flip-flops and 125 clock gates, against 27,441, 4,678 and 63 for the
+frozen RTL in the same flow.
+
 ## Layout of the repository
 
 | folder | contents |
