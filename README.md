@@ -86,8 +86,8 @@ reason from a report, a review or a failing test.
 
 The RTL was changed after the freeze because of the power report. Over the
 sustained workload's frames (the bench's `workload_from_ns` to
-`workload_to_ns`) the layout of run release-4 draws 58.25 mW at the typical
-corner against a limit of 49.5 mW. Every SRAM access in that window is used,
+`workload_to_ns`) release 1.0 draws 58.25 mW at the typical corner (run r10,
+a clean rebuild of its commit), and release 1.1's goal is at most 49.5 mW. Every SRAM access in that window is used,
 so the cause lies in flip-flops clocked in cycles in which they load nothing. The changes below
 keep every output in every cycle, and the bench and its data cases are
 unchanged.
