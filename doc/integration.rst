@@ -25,7 +25,7 @@ view                                   make target         file under ``build/``
 layout                                 ``make final``      ``final/dockage_wto.gds``
 abstract                               ``make views``      ``views/dockage_wto.lef``
 netlist                                ``make views``      ``views/dockage_wto.v``
-timing models, slow and fast           ``make views``      ``views/dockage_wto_slow.lib``, ``_fast.lib``
+timing models, early and late          ``make views``      ``views/dockage_wto_<mode>_<corner>_<side>.lib``
 parasitics, slow and fast              ``make views``      ``views/dockage_wto_slow.spef``, ``_fast.spef``
 constraints, functional mode           ``make views``      ``views/dockage_wto.sdc``
 constraints, shift mode                ``make views``      ``views/dockage_wto_shift.sdc``
@@ -37,11 +37,10 @@ hold the clocks, the mode's case values, the derate, the uncertainties, the
 port drivers and loads, and the port budgets measured from this layout's
 clock arrival. The parasitics are extracted with the kit's rules and scaled
 as the sign-off extraction scales them (capacitance 1.12 at slow and 0.88 at
-fast). The timing models are written in the functional mode, one corner per
-session, from the functional constraints without driving cells, and their
-supply pins are pg_pins. The clock-trunk report is the whole output of the
-clock-layer check on the final database. It is written even when it lists
-failures (see *Known limits*).
+fast). There are eight timing models, an early and a late one for each mode
+and corner (see *Timing models*), and their supply pins are pg_pins. The
+clock-trunk report is the whole output of the clock-layer check on the final
+database. It is written even when it lists failures (see *Known limits*).
 
 ``make check-views`` reads every view back as the chip would (see *Reading
 the views back*). ``make integration-tables`` writes the pin, supply and
@@ -164,7 +163,7 @@ the arrival of the rising edge at the clock pins of the registers and SRAMs
 The first three columns are without the derate and serve the balancing of
 the chip's tree. The last two carry the derate of the constraints (cells
 1.113 late and 0.95 early, nets 5% either way). The timing models' clock-tree
-arcs hold the figures without the derate.
+arcs carry the derate (see *Timing models*).
 
 ============  ======  =====  ========  =========  ========  ================  ================
 clock         corner  sinks  min (ns)  mean (ns)  max (ns)  min derated (ns)  max derated (ns)
@@ -234,10 +233,10 @@ view holds them at the mode's value.
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` reads the abstract and both timing models in OpenROAD,
+``make check-views`` reads the abstract and the timing models in OpenROAD,
 and each mode's constraints in OpenSTA on the netlist and the parasitics at
 both corners. It fails on a warning or error in any session. On release-4
-the pins of the LEF, of both models and of the netlist agreed by name and
+the pins of the LEF, of the models and of the netlist agreed by name and
 direction (149 signal pins, VDD and VSS as supplies), and the LEF size
 matched the die.
 
@@ -256,86 +255,128 @@ same layout, so the views are the more pessimistic by up to 0.18 ns. The
 cause of the difference was not analysed. On release-1, OpenSTA also
 reported one fanout of 9 against the limit of 8, at ``place18531/X``,
 because it counts the antenna diodes on that net, which the sign-off
-command counts as capacitance only.
+command counts as capacitance only. Run r10 gave the same slacks.
 
-Timing models against flat timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing models
+~~~~~~~~~~~~~
 
-The models are written at the nominal delays of their corner, since
-``write_timing_model`` does not apply the derate. A chip that times the
-block from the models therefore sees it faster than the block's own
-sign-off does. ``make check-views`` compares every setup, hold,
-clock-to-output and clock-tree arc of the models with flat timing of the
-netlist and parasitics in the functional mode with the derate, port by
-port, 1,166 arcs at the two corners on release-4. The table below was
-written by ``scripts/views_compare.py`` for release-4. A positive
-difference is the amount by which the model favours the chip: a smaller
-setup or hold requirement, an earlier latest or a later earliest output, or
-a narrower spread of insertion delay. "Typical" is the median over the
-group's arcs.
+The timing models describe the block at its pins for the chip's timer. Each
+mode and corner has an early and a late model.
 
-======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
-corner  ports  arc         arcs  worst (ns)  typical (ns)  worst at               model (ns)  flat (ns)
-======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
-slow    AHB    setup       110   +0.400      +0.135        ``haddr[4]`` fall      2.711       3.111
-slow    AHB    hold        110   +0.143      +0.136        ``hwdata[3]`` rise     -0.412      -0.269
-slow    AHB    output max  68    +0.187      +0.175        ``hrdata[0]`` rise     1.578       1.765
-slow    AHB    output min  68    +0.107      +0.102        ``hrdata[0]`` fall     1.562       1.455
-slow    audio  setup       4     +0.224      +0.200        ``aud_ready`` rise     1.408       1.631
-slow    audio  hold        4     +0.123      +0.114        ``aud_ready`` rise     -0.619      -0.496
-slow    audio  output max  58    +0.220      +0.181        ``aud_data[18]`` rise  1.852       2.072
-slow    audio  output min  58    +0.156      +0.102        ``aud_valid`` rise     1.708       1.551
-slow    scan   setup       20    +0.327      +0.253        ``scan_in[3]`` fall    -1.445      -1.118
-slow    scan   hold        20    +0.438      +0.390        ``scan_in[3]`` fall    1.618       2.057
-slow    scan   output max  20    +0.510      +0.470        ``scan_out[4]`` rise   4.531       5.041
-slow    scan   output min  20    +0.292      +0.276        ``scan_out[2]`` rise   4.247       3.955
-slow    reset  setup       11    +0.234      +0.194        ``core_rst_n`` rise    -2.385      -2.152
-slow    clock  clock max   6     +0.380      +0.099        ``core_clk`` fall      3.484       3.865
-slow    clock  clock min   6     +0.146      +0.037        ``core_clk`` fall      2.922       2.776
-fast    AHB    setup       110   +0.160      +0.057        ``haddr[2]`` rise      1.010       1.170
-fast    AHB    hold        110   +0.062      +0.059        ``hwdata[3]`` rise     -0.099      -0.038
-fast    AHB    output max  68    +0.078      +0.073        ``hresp`` rise         0.679       0.757
-fast    AHB    output min  68    +0.053      +0.051        ``hrdata[0]`` rise     0.670       0.617
-fast    audio  setup       4     +0.087      +0.078        ``aud_ready`` rise     0.484       0.571
-fast    audio  hold        4     +0.052      +0.048        ``aud_ready`` rise     -0.173      -0.121
-fast    audio  output max  58    +0.085      +0.074        ``aud_data[18]`` rise  0.740       0.825
-fast    audio  output min  58    +0.072      +0.050        ``aud_valid`` rise     0.731       0.658
-fast    scan   setup       20    +0.141      +0.110        ``scan_in[3]`` fall    -0.754      -0.613
-fast    scan   hold        20    +0.191      +0.169        ``scan_in[3]`` fall    0.837       1.028
-fast    scan   output max  20    +0.214      +0.198        ``scan_out[4]`` rise   1.966       2.180
-fast    scan   output min  20    +0.146      +0.137        ``scan_out[2]`` rise   1.854       1.709
-fast    reset  setup       11    +0.102      +0.078        ``core_rst_n`` rise    -1.151      -1.048
-fast    clock  clock max   6     +0.168      +0.044        ``core_clk`` fall      1.596       1.764
-fast    clock  clock min   6     +0.066      +0.016        ``core_clk`` fall      1.328       1.262
-======  =====  ==========  ====  ==========  ============  =====================  ==========  =========
+=====  ======  =====================================  ====================================
+mode   corner  early model                            late model
+=====  ======  =====================================  ====================================
+func   slow    ``dockage_wto_func_slow_early.lib``    ``dockage_wto_func_slow_late.lib``
+func   fast    ``dockage_wto_func_fast_early.lib``    ``dockage_wto_func_fast_late.lib``
+shift  slow    ``dockage_wto_shift_slow_early.lib``   ``dockage_wto_shift_slow_late.lib``
+shift  fast    ``dockage_wto_shift_fast_early.lib``   ``dockage_wto_shift_fast_late.lib``
+=====  ======  =====================================  ====================================
 
-Nearly all of the difference is the derate. With the derate left out of
-the flat timing (``NOMINAL=1`` for ``scripts/views_flat.tcl``), every setup,
-hold and clock-tree arc agreed to the picosecond on release-1, and the
-latest clock-to-output within 13 ps (not repeated on release-4). The "output min" rows keep up to
-0.08 ns even then, because a model has one clock-to-output table, which the
-chip's timer uses for the earliest arrival too.
+The two models of a pair hold the same setup, hold and clock-tree arcs. The
+late model's clock-to-output arcs give the latest arrival at each output,
+and the early model's the earliest. The chip's timer reads a pair into one
+corner as minimum and maximum libraries, so that setup checks and latest
+arrivals come from the late model, and hold checks and earliest arrivals
+from the early one. The models carry the block's derate (cell delays 1.113
+late and 0.95 early, net delays 5% either way). The chip should leave the
+block's instance out of its own derate, because the clock-to-output arcs are
+otherwise derated twice, which costs margin without cause. In OpenSTA, with
+the block placed as ``u_block``::
 
-Where the chip times the block from the models, it must keep back at
-least the worst figure of each row from its own margins. At slow these are
-the following.
+   define_corners slow fast
+   read_liberty -corner slow -min dockage_wto_func_slow_early.lib
+   read_liberty -corner slow -max dockage_wto_func_slow_late.lib
+   read_liberty -corner fast -min dockage_wto_func_fast_early.lib
+   read_liberty -corner fast -max dockage_wto_func_fast_late.lib
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_block]
 
-=====================  =============  =============
-margin                 AHB            audio
-=====================  =============  =============
-input setup            0.40 ns        0.22 ns
-input hold             0.14 ns        0.12 ns
-output, latest         0.19 ns        0.22 ns
-output, earliest       0.11 ns        0.16 ns
-=====================  =============  =============
+The models hold no clock uncertainty, since the chip applies its own. The
+setup arcs of the reset pins come from the block's bounded reset paths and do
+not replace the bound of 10 ns.
 
-The latest insertion delay of ``core_clk`` is up to 0.38 ns longer than the
-models' clock-tree arcs, and the earliest up to 0.15 ns shorter. The scan
-rows matter in shift mode, where the budget is 10 ns. The reset rows are
-arcs that the models make from the block's bounded reset paths, and they do
-not replace the bound of 10 ns. Where these margins are too costly, the
-chip times the block flat from the netlist, the parasitics and the SDC
-views, which carry the derate.
+Each pair is written in an OpenROAD session of its own with one corner
+loaded, from the mode's constraints without port delays and drivers.
+``write_timing_model`` sets the derate aside before it times the block, so
+its model cannot carry it. That model serves only as the frame of pins,
+capacitances and output transitions. The session replaces every delay and
+constraint in it by a value measured from the derated timing of the
+netlist and parasitics, by the definitions of ``write_timing_model``:
+
+==================  ===========================================================
+arc                 value
+==================  ===========================================================
+setup               latest data arrival minus earliest clock arrival at the
+                    register, plus its setup time, the largest over every
+                    register that the input reaches
+hold                latest clock arrival minus earliest data arrival at the
+                    register, plus its hold time, the largest over every
+                    register
+clock-to-output     latest (late model) or earliest (early model) arrival at
+                    the output, at eight loads from 1 fF to 300 fF
+clock tree          earliest and latest arrival at the clock pins of the
+                    registers and SRAMs
+==================  ===========================================================
+
+Every value counts from the clock edge at the clock pin and from the data
+pin's own arrival, with the transition at each input pin that the sign-off
+constraints' driver gives there (``sg13g2_buf_4`` on the data inputs and
+``sg13g2_buf_8`` on the clock pins). The drivers' own delay belongs to the
+chip. The load axis contains the constraints' 10 and 20 fF, and the output
+pins have no capacitance of their own, because their tables already contain
+the block's net. Measured without the derate and with sharp edges, the same
+arcs reproduce ``write_timing_model``'s setup, hold and clock-tree arcs
+within 2 ps, and the session stops when they do not (on run r10 they agreed
+within 0.01 ps).
+
+``make check-views`` compares every arc of the eight models with flat timing
+in OpenSTA sessions of its own. The flat timing uses the netlist, the
+parasitics, the derate and the mode's constraints, with the same edges at
+the pins and the constraints' loads. The check also times the setup, hold
+and clock-to-output arcs through each pair in a chip top, which contains the
+block alone and reads the pair and the derate as shown above. It fails when
+an arc favours the chip by more than 5 ps. Such an arc has a smaller setup
+or hold requirement, an earlier latest or later earliest output, or a later
+latest or earlier earliest insertion delay than the flat timing. Pessimism
+passes, and the worst of it is reported. The table below was written by
+``scripts/views_compare.py`` for run r10 (rebuild of release 1.0).
+
+================  ====  ===================  =========================  ====================  ==========================
+model             arcs  worst optimism (ns)  at                         worst pessimism (ns)  at
+================  ====  ===================  =========================  ====================  ==========================
+func slow early   437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``hresetn`` setup rise
+func slow late    437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``hresetn`` setup rise
+func fast early   437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
+func fast late    437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
+shift slow early  440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
+shift slow late   440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
+shift fast early  440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
+shift fast late   440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
+func slow chip    571   +0.000               ``scan_in[9]`` setup rise  0.000                 ``hresetn`` setup rise
+func fast chip    571   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_ready`` hold fall
+shift slow chip   574   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_ready`` hold fall
+shift fast chip   574   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_ready`` hold fall
+================  ====  ===================  =========================  ====================  ==========================
+
+The rows marked chip hold the arcs timed through the models in the chip
+top. Every arc agreed with flat timing within 0.01 ps, the rounding of the
+model files, so the arcs named in the table only show where the largest of
+these rounding differences fell.
+
+``make check-views-test`` runs the comparison again on copies of the models
+with one table changed, as ``tests/cases/views_optimistic.txt`` lists, against
+the flat timing of the last ``make check-views``. It passes when each change
+of 6 ps in the chip's favour fails the comparison on exactly that arc, and a
+change of 4 ps passes. On run r10 all six cases gave the expected result.
+One of them moves the latest rise of ``hrdata[0]`` in the slow late
+functional model 6 ps earlier, and the comparison then failed with
+``FAIL func slow late: output max rise of hrdata[0] to hclk favours the chip
+by 0.0060 ns (model 1.80158, flat 1.80758)``.
+
+Where the chip reads the models as shown, it need hold back no margin for
+them beyond the comparison's 5 ps. Where its edges at the block's pins are
+slower than those of the sign-off drivers, it must allow for the slower
+first cells inside the block (see *Known limits*).
 
 Test
 ----
@@ -355,9 +396,8 @@ In shift mode every clock runs at 25 MHz with ``scan_en`` and ``test_mode``
 at 1 and the reset pins held inactive, as ``dockage_wto_shift.sdc`` sets
 them. ``scan_en`` opens every clock gate. In ``test_mode`` each reset
 synchronizer and reset indicator is bypassed by its own domain's reset pin,
-so no reset comes from a scan flip-flop. The timing models are of the
-functional mode. They contain the scan ports' arcs, but shift at 25 MHz is
-timed with the shift SDC view on the netlist and parasitics.
+so no reset comes from a scan flip-flop. The shift-mode timing models time
+the chains at 25 MHz from the chip.
 
 The SRAMs are not on the chains, and their BIST ports are tied off. They are
 tested through the AHB slave, which can write and read back every word of
@@ -375,9 +415,18 @@ The equivalence check of release-4 passed, but 184 of its 16,350 compare
 points, in the decimator's multipliers, rest on 20,000 random cycles rather
 than on a proof.
 
-The timing models leave out the derate and give one clock-to-output table
-for both the earliest and the latest arrival (see *Timing models against
-flat timing*). They are written for the functional mode only.
+The timing models hold for the edges that the sign-off drivers give at the
+input pins. They are compared with flat timing at the constraints' loads of
+10 and 20 fF, and their other load points come from the same measurement
+without a check. Their output transitions are ``write_timing_model``'s,
+since the derate changes no transition in OpenSTA. In the functional mode
+of run r10, flat timing with every input transition doubled (``core_clk``
+0.25 ns in place of 0.125 ns at slow) gave latest outputs and insertion
+delays up to 52 ps later and hold requirements up to 37 ps larger than the
+models at slow, and 14 ps and 10 ps at fast. Setup arcs stayed pessimistic.
+A chip with slower edges at the block's pins than the sign-off drivers give
+must hold back such a margin, or time the block flat from the netlist, the
+parasitics and the SDC views.
 
 The abstract's obstructions on Metal1 to TopMetal1 cover the signal and
 supply pin shapes as well. They end at the block's edge, and a test chip in

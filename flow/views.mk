@@ -1,13 +1,15 @@
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_ODB ?= $(BUILD_DIR)/final/dockage_wto.odb
 VIEW_CORNERS = slow fast
+VIEW_MODES = func shift
 VIEW_TIMEOUT ?= 3600
+MODEL_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(VIEWS_DIR)/dockage_wto_$(mode)_$(corner)_$(side).lib)))
 
 .PHONY: views
 
 views: $(VIEWS_DIR)/dockage_wto.lef $(VIEWS_DIR)/dockage_wto.v \
        $(VIEWS_DIR)/dockage_wto.sdc $(VIEWS_DIR)/dockage_wto_shift.sdc \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef $(VIEWS_DIR)/dockage_wto_$(corner).lib) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef) $(MODEL_FILES) \
        $(VIEWS_DIR)/clock_trunks.rpt $(BUILD_DIR)/final/dockage_wto.gds
 
 view_stage = BUILD_DIR=$(BUILD_DIR) ODB=$(VIEWS_ODB) timeout $(VIEW_TIMEOUT) $(OPENROAD) -no_init -exit flow/views.tcl
@@ -34,14 +36,36 @@ $(VIEWS_DIR)/dockage_wto_shift.sdc: $(VIEWS_DIR)/dockage_wto_slow.spef constrain
 	grep -q '^set_timing_derate -cell_delay -late' $@
 	grep -q '^set_case_analysis 1 \[get_ports {scan_en}\]' $@
 
-# the timing models take the same constraints without port drivers, since
-# write_timing_model counts a driving cell into every arc
-$(VIEWS_DIR)/dockage_wto_model.sdc: $(VIEWS_DIR)/dockage_wto.sdc
-	grep -v '^set_driving_cell ' $< > $@
+# the input transitions that the sign-off drivers give at the pins, at which
+# the models are measured and compared
+MODELS_DIR = $(BUILD_DIR)/models
+EDGE_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(MODELS_DIR)/dockage_wto_$(mode)_$(corner)_edges.sdc))
 
-$(VIEWS_DIR)/dockage_wto_%.lib: $(VIEWS_DIR)/dockage_wto_%.spef $(VIEWS_DIR)/dockage_wto_model.sdc flow/views.tcl
-	VIEW=liberty CORNER=$* $(view_stage) > $(VIEWS_DIR)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_$*.log; exit 1; }
+$(MODELS_DIR)/dockage_wto_func_%_edges.sdc: $(VIEWS_DIR)/dockage_wto_%.spef $(VIEWS_DIR)/dockage_wto.sdc flow/views.tcl
+	mkdir -p $(MODELS_DIR)
+	VIEW=edges MODE=func CORNER=$* $(view_stage) > $(MODELS_DIR)/edges_func_$*.log 2>&1 || { tail -20 $(MODELS_DIR)/edges_func_$*.log; exit 1; }
 	test -s $@
+
+$(MODELS_DIR)/dockage_wto_shift_%_edges.sdc: $(VIEWS_DIR)/dockage_wto_%.spef $(VIEWS_DIR)/dockage_wto_shift.sdc flow/views.tcl
+	mkdir -p $(MODELS_DIR)
+	VIEW=edges MODE=shift CORNER=$* $(view_stage) > $(MODELS_DIR)/edges_shift_$*.log 2>&1 || { tail -20 $(MODELS_DIR)/edges_shift_$*.log; exit 1; }
+	test -s $@
+
+# Timing models, one session for each mode and corner, each writing the
+# early and the late model from the derated timing of the mode's constraints.
+# The log gives the measurement's agreement with write_timing_model without
+# the derate.
+$(VIEWS_DIR)/dockage_wto_func_%_early.lib $(VIEWS_DIR)/dockage_wto_func_%_late.lib: \
+  $(VIEWS_DIR)/dockage_wto_%.spef $(VIEWS_DIR)/dockage_wto.sdc $(MODELS_DIR)/dockage_wto_func_%_edges.sdc flow/views.tcl
+	VIEW=liberty MODE=func CORNER=$* $(view_stage) > $(VIEWS_DIR)/liberty_func_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_func_$*.log; exit 1; }
+	grep '^nominal against' $(VIEWS_DIR)/liberty_func_$*.log
+	test -s $(VIEWS_DIR)/dockage_wto_func_$*_early.lib && test -s $(VIEWS_DIR)/dockage_wto_func_$*_late.lib
+
+$(VIEWS_DIR)/dockage_wto_shift_%_early.lib $(VIEWS_DIR)/dockage_wto_shift_%_late.lib: \
+  $(VIEWS_DIR)/dockage_wto_%.spef $(VIEWS_DIR)/dockage_wto_shift.sdc $(MODELS_DIR)/dockage_wto_shift_%_edges.sdc flow/views.tcl
+	VIEW=liberty MODE=shift CORNER=$* $(view_stage) > $(VIEWS_DIR)/liberty_shift_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/liberty_shift_$*.log; exit 1; }
+	grep '^nominal against' $(VIEWS_DIR)/liberty_shift_$*.log
+	test -s $(VIEWS_DIR)/dockage_wto_shift_$*_early.lib && test -s $(VIEWS_DIR)/dockage_wto_shift_$*_late.lib
 
 # the clock-trunk report as a view; it is kept when it lists failures, since
 # the verdict is check-clock-layers', but a run without its trunk count and
@@ -60,19 +84,25 @@ $(VIEWS_DIR)/clock_trunks.rpt: $(VIEWS_ODB) scripts/clock_layers.tcl
 
 # read-back of the views as the chip reads them: pins of the LEF, the
 # Liberty models and the netlist, each mode's constraints on the netlist and
-# parasitics, and the models' port timing against flat timing. A session
-# passes on exit 0 with its PASS line and no warning or error in its log.
+# parasitics, and every arc of the models against flat timing with the
+# derate, read from the files and timed through the models in a chip. A
+# session passes on exit 0 with its PASS line and no warning or error in its
+# log; the comparison fails on an arc that favours the chip by over 5 ps.
 READBACK_DIR = $(BUILD_DIR)/readback
-READBACK_CASES = func:slow func:fast shift:slow shift:fast
+READBACK_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner)))
 STA ?= sta
 VIEW_FILES = $(VIEWS_DIR)/dockage_wto.lef $(VIEWS_DIR)/dockage_wto.v \
              $(VIEWS_DIR)/dockage_wto.sdc $(VIEWS_DIR)/dockage_wto_shift.sdc \
-             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef $(VIEWS_DIR)/dockage_wto_$(corner).lib)
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef) $(MODEL_FILES)
 READBACK_SCRIPTS = scripts/views_readback.tcl scripts/views_sdc.tcl scripts/views_flat.tcl scripts/views_compare.py
+COMPARE_ARGUMENTS = \
+  --models $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,early late,$(mode):$(corner):$(side)=$(VIEWS_DIR)/dockage_wto_$(mode)_$(corner)_$(side).lib))) \
+  --flat $(foreach case,$(READBACK_CASES),$(case)=$(READBACK_DIR)/flat_$(subst :,_,$(case)).txt) \
+  --sdc $(VIEWS_DIR)/dockage_wto.sdc --limit 0.005
 
-.PHONY: check-views integration-tables
+.PHONY: check-views check-views-test integration-tables
 
-check-views: $(VIEW_FILES) $(BUILD_DIR)/final/dockage_wto.def $(READBACK_SCRIPTS)
+check-views: $(VIEW_FILES) $(EDGE_FILES) $(BUILD_DIR)/final/dockage_wto.def $(READBACK_SCRIPTS)
 	@mkdir -p $(READBACK_DIR); failed=0; \
 	session() { \
 	  name=$$1; shift; log=$(READBACK_DIR)/$$name.log; \
@@ -84,22 +114,32 @@ check-views: $(VIEW_FILES) $(BUILD_DIR)/final/dockage_wto.def $(READBACK_SCRIPTS
 	    echo "check-views: $$name left the warnings above, see $$log"; failed=1; \
 	  else tail -1 $$log; fi; \
 	}; \
-	session readback BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -exit scripts/views_readback.tcl; \
+	for mode in $(VIEW_MODES); do \
+	  session readback_$$mode MODE=$$mode BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -exit scripts/views_readback.tcl; \
+	done; \
 	for case in $(READBACK_CASES); do \
 	  mode=$${case%:*}; corner=$${case#*:}; \
 	  session sdc_$${mode}_$$corner MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
 	    $(STA) -threads $${THREADS:-4} -exit scripts/views_sdc.tcl; \
+	  session flat_$${mode}_$$corner MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    EDGES=$(MODELS_DIR)/dockage_wto_$${mode}_$${corner}_edges.sdc OUTPUT=$(READBACK_DIR)/flat_$${mode}_$$corner.txt $(STA) -threads $${THREADS:-4} -exit scripts/views_flat.tcl; \
+	  session chip_$${mode}_$$corner CHIP=1 MODE=$$mode CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    EDGES=$(MODELS_DIR)/dockage_wto_$${mode}_$${corner}_edges.sdc OUTPUT=$(READBACK_DIR)/chip_$${mode}_$$corner.txt $(STA) -threads $${THREADS:-4} -exit scripts/views_flat.tcl; \
 	done; \
-	for corner in $(VIEW_CORNERS); do \
-	  session flat_$$corner CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) OUTPUT=$(READBACK_DIR)/flat_$$corner.txt \
-	    $(STA) -threads $${THREADS:-4} -exit scripts/views_flat.tcl; \
-	done; \
-	session compare $(PYTHON) scripts/views_compare.py --corners $(VIEW_CORNERS) \
-	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/dockage_wto_$(corner).lib) \
-	  --flat $(foreach corner,$(VIEW_CORNERS),$(corner)=$(READBACK_DIR)/flat_$(corner).txt) \
-	  --sdc $(VIEWS_DIR)/dockage_wto.sdc --output $(READBACK_DIR)/liberty_vs_flat.rst --arcs $(READBACK_DIR)/liberty_vs_flat.arcs; \
+	session compare $(PYTHON) scripts/views_compare.py $(COMPARE_ARGUMENTS) \
+	  --chip $(foreach case,$(READBACK_CASES),$(case)=$(READBACK_DIR)/chip_$(subst :,_,$(case)).txt) \
+	  --output $(READBACK_DIR)/liberty_vs_flat.rst --arcs $(READBACK_DIR)/liberty_vs_flat.arcs; \
 	test -s $(READBACK_DIR)/liberty_vs_flat.rst && cat $(READBACK_DIR)/liberty_vs_flat.rst; \
+	grep -E '^views_compare: [a-z]+ [a-z]+ [a-z]+:' $(READBACK_DIR)/compare.log; \
 	test $$failed -eq 0
+
+# the comparison must fail on a model that favours the chip by over 5 ps and
+# pass one within that: copies of the models with the changes of the cases
+# file, against the flat timing of the last check-views
+check-views-test: tests/cases/views_optimistic.txt scripts/views_optimistic.tcl scripts/views_compare.py
+	@test -s $(READBACK_DIR)/flat_func_slow.txt || { echo "check-views-test: no flat timing, run make check-views first"; exit 1; }
+	@VIEWS_DIR=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) PYTHON=$(PYTHON) \
+	  COMPARE_ARGUMENTS="$(COMPARE_ARGUMENTS)" tclsh scripts/views_optimistic.tcl tests/cases/views_optimistic.txt
 
 # tables of the integration notes, from the final database
 integration-tables: $(VIEWS_ODB) $(VIEWS_DIR)/dockage_wto.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dockage_wto_$(corner).spef) \

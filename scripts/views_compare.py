@@ -1,6 +1,5 @@
 import argparse
 import re
-import statistics
 import sys
 
 
@@ -127,8 +126,10 @@ def table_value(table, load, where):
     return values[segment] + fraction * (values[segment + 1] - values[segment])
 
 
-def liberty_arcs(library, loads, path):
-    """{(port, clock, kind, edge): value} and {port: direction}"""
+def liberty_arcs(library, loads, path, side):
+    """{(port, clock, kind, edge): value} and {port: direction}; the
+    clock-to-output tables are the latest arrivals of a late model and the
+    earliest of an early one"""
     cells = [cell for cell in library.children('cell') if cell.args == 'dockage_wto']
     if len(cells) != 1:
         raise Failure(f'{path}: {len(cells)} cells named dockage_wto')
@@ -143,7 +144,7 @@ def liberty_arcs(library, loads, path):
     kinds = {
         'setup_rising': ('setup', 'rise_constraint', 'fall_constraint'),
         'hold_rising': ('hold', 'rise_constraint', 'fall_constraint'),
-        'rising_edge': ('output', 'cell_rise', 'cell_fall'),
+        'rising_edge': ({'late': 'output max', 'early': 'output min'}[side], 'cell_rise', 'cell_fall'),
         'min_clock_tree_path': ('clock min', 'cell_rise', 'cell_fall'),
         'max_clock_tree_path': ('clock max', 'cell_rise', 'cell_fall'),
     }
@@ -165,13 +166,10 @@ def liberty_arcs(library, loads, path):
                     raise Failure(f'{where}: {len(tables)} {table_kind} tables')
                 if not tables:
                     continue
-                value = table_value(tables[0], loads.get(port), where)
-                # one clock-to-output table serves the chip's setup and hold
-                if kind == 'output':
-                    arcs[(port, clock, 'output max', edge)] = value
-                    arcs[(port, clock, 'output min', edge)] = value
-                else:
-                    arcs[(port, clock, kind, edge)] = value
+                key = (port, clock, kind, edge)
+                if key in arcs:
+                    raise Failure(f'{where}: a second {kind} {edge} arc of {port} to {clock}')
+                arcs[key] = table_value(tables[0], loads.get(port), where)
     return arcs, directions
 
 
@@ -235,95 +233,150 @@ def port_group(port):
 
 
 # how much the model is more favourable to the chip than the flat timing:
-# a positive figure is margin that the chip must hold back
+# a positive figure is margin that the chip would lose, a negative one is
+# pessimism
 def optimism(kind, model, flat):
     if kind in ('setup', 'hold', 'output max', 'clock max'):
         return flat - model
     return model - flat
 
 
+def pairs(items, what):
+    found = {}
+    for item in items:
+        if '=' not in item:
+            raise Failure(f'{what} {item} is not KEY=FILE')
+        key, path = item.split('=', 1)
+        found[key] = path
+    return found
+
+
+def rst_table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = '  '.join('=' * width for width in widths)
+    lines = [rule, '  '.join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ['  '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def compare(label, model, flat, kinds, failures):
+    """(difference, kind, port, clock, edge, model, flat) for every arc of
+    the model in the given kinds; arcs on one side only are failures"""
+    found = []
+    for key in sorted(set(flat) | set(model)):
+        port, clock, kind, edge = key
+        if kind not in kinds:
+            continue
+        if key not in model:
+            failures.append(f'{label}: {kind} {edge} of {port} to {clock} is missing from the model')
+            continue
+        if key not in flat:
+            failures.append(f'{label}: {kind} {edge} of {port} to {clock} has no flat path')
+            continue
+        found.append((optimism(kind, model[key], flat[key]), kind, port, clock, edge, model[key], flat[key]))
+    if not found:
+        failures.append(f'{label}: no arcs to compare')
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--corners', nargs='+', required=True)
-    parser.add_argument('--liberty', nargs='+', required=True, help='CORNER=FILE')
-    parser.add_argument('--flat', nargs='+', required=True, help='CORNER=FILE')
+    parser.add_argument('--models', nargs='+', required=True, help='MODE:CORNER:SIDE=FILE')
+    parser.add_argument('--flat', nargs='+', required=True, help='MODE:CORNER=FILE')
+    parser.add_argument('--chip', nargs='*', default=[], help='MODE:CORNER=FILE, the models as a chip times them')
     parser.add_argument('--sdc', required=True)
+    parser.add_argument('--limit', type=float, default=0.005)
     parser.add_argument('--output', required=True)
     parser.add_argument('--arcs', required=True)
     arguments = parser.parse_args()
 
-    failures = []
-    libraries = dict(item.split('=', 1) for item in arguments.liberty)
-    flats = dict(item.split('=', 1) for item in arguments.flat)
-    for corner in arguments.corners:
-        if corner not in libraries:
-            failures.append(f'no Liberty model for the {corner} corner')
-        if corner not in flats:
-            failures.append(f'no flat timing for the {corner} corner')
-    if failures:
-        raise Failure('; '.join(failures))
-
+    models = pairs(arguments.models, 'model')
+    flats = pairs(arguments.flat, 'flat timing')
+    chips = pairs(arguments.chip, 'chip timing')
     loads = sdc_loads(arguments.sdc)
-    rows = []
-    details = []
-    for corner in arguments.corners:
-        library = parse_liberty(libraries[corner])
-        model, model_directions = liberty_arcs(library, loads, libraries[corner])
-        flat, flat_directions = flat_arcs(flats[corner])
-        for port in sorted(set(flat_directions) | set(model_directions)):
+    failures = []
+    flat = {}
+    directions = {}
+    for key, path in flats.items():
+        flat[key], directions[key] = flat_arcs(path)
+
+    # every arc of every model, each side with the kinds that the chip's timer reads from it
+    results = []
+    for key, path in models.items():
+        fields = key.split(':')
+        if len(fields) != 3 or fields[2] not in ('early', 'late'):
+            raise Failure(f'model {key} is not MODE:CORNER:early or MODE:CORNER:late')
+        mode, corner, side = fields
+        case = f'{mode}:{corner}'
+        if case not in flat:
+            raise Failure(f'no flat timing for the model {key}')
+        model, model_directions = liberty_arcs(parse_liberty(path), loads, path, side)
+        for port in sorted(set(directions[case]) | set(model_directions)):
             if port not in model_directions:
-                failures.append(f'{corner}: port {port} is missing from the Liberty model')
-            elif port not in flat_directions:
-                failures.append(f'{corner}: port {port} of the Liberty model is not in the netlist')
-            elif model_directions[port] != flat_directions[port]:
-                failures.append(f'{corner}: port {port} is {model_directions[port]} in the model, {flat_directions[port]} in the netlist')
+                failures.append(f'{key}: port {port} is missing from the model')
+            elif port not in directions[case]:
+                failures.append(f'{key}: port {port} of the model is not in the netlist')
+            elif model_directions[port] != directions[case][port]:
+                failures.append(f'{key}: port {port} is {model_directions[port]} in the model, {directions[case][port]} in the netlist')
             else:
                 port_group(port)
-        for key in sorted(set(flat) | set(model)):
-            port, clock, kind, edge = key
-            if key not in model:
-                failures.append(f'{corner}: {kind} {edge} of {port} to {clock} is missing from the Liberty model')
-                continue
-            if key not in flat:
-                failures.append(f'{corner}: {kind} {edge} of {port} to {clock} has no flat path')
-                continue
-            difference = optimism(kind, model[key], flat[key])
-            details.append((corner, port_group(port), kind, port, clock, edge, model[key], flat[key], difference))
-        if not model or not flat:
-            failures.append(f'{corner}: no arcs to compare')
+        kinds = {'setup', 'hold', 'clock max', 'clock min', {'late': 'output max', 'early': 'output min'}[side]}
+        results.append((f'{mode} {corner} {side}', compare(key, model, flat[case], kinds, failures)))
+
+    # the same arcs timed through the models in a chip, the early model read
+    # for the earliest and the late one for the latest arrivals
+    for case, path in chips.items():
+        if case not in flat:
+            raise Failure(f'no flat timing for the chip timing {case}')
+        chip, _ = flat_arcs(path)
+        mode, corner = case.split(':')
+        kinds = {'setup', 'hold', 'output max', 'output min'}
+        results.append((f'{mode} {corner} chip', compare(f'{case} chip', chip, flat[case], kinds, failures)))
 
     if failures:
         for failure in failures:
             print(f'FAIL {failure}')
         raise Failure(f'{len(failures)} differences in ports or arcs')
 
-    order = {name: index for index, (name, _) in enumerate(GROUPS)}
-    kinds = ['setup', 'hold', 'output max', 'output min', 'clock max', 'clock min']
-    summary = {}
-    for corner, group, kind, port, clock, edge, model_value, flat_value, difference in details:
-        summary.setdefault((corner, group, kind), []).append((difference, port, edge, model_value, flat_value))
-    for (corner, group, kind), items in sorted(summary.items(),
-                                               key=lambda item: (arguments.corners.index(item[0][0]),
-                                                                 order[item[0][1]], kinds.index(item[0][2]))):
-        worst = max(items)
-        typical = statistics.median(item[0] for item in items)
-        rows.append([corner, group, kind, str(len(items)), f'{worst[0]:+.3f}', f'{typical:+.3f}',
-                     f'``{worst[1]}`` {worst[2]}', f'{worst[3]:.3f}', f'{worst[4]:.3f}'])
-
-    header = ['corner', 'ports', 'arc', 'arcs', 'worst (ns)', 'typical (ns)', 'worst at', 'model (ns)', 'flat (ns)']
-    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
-    rule = '  '.join('=' * width for width in widths)
-    lines = [rule, '  '.join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    lines += ['  '.join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
-    lines.append(rule)
+    # one row a model: its worst optimism and its worst pessimism
+    header = ['model', 'arcs', 'worst optimism (ns)', 'at', 'worst pessimism (ns)', 'at']
+    rows = []
+    summaries = []
+    over = []
+    for label, found in results:
+        optimistic = max(found)
+        pessimistic = min(found)
+        where = lambda item: f'``{item[2]}`` {item[1]} {item[4]}'
+        # pessimism is the negative difference; rounding shows no negative zero
+        pessimism = -pessimistic[0]
+        rows.append([label, str(len(found)), f'{optimistic[0]:+.3f}', where(optimistic),
+                     f'{round(pessimism, 3) + 0.0:.3f}', where(pessimistic)])
+        summaries.append(f'{label}: {len(found)} arcs, worst optimism {optimistic[0]:+.4f} ns at {optimistic[2]} '
+                         f'{optimistic[1]} {optimistic[4]}, worst pessimism {round(pessimism, 4) + 0.0:.4f} ns at '
+                         f'{pessimistic[2]} {pessimistic[1]} {pessimistic[4]}')
+        over += [(label, item) for item in found if item[0] > arguments.limit]
+    lines = rst_table(header, rows)
     with open(arguments.output, 'w') as stream:
         stream.write('\n'.join(lines) + '\n')
     with open(arguments.arcs, 'w') as stream:
-        stream.write('corner group arc port clock edge model flat difference\n')
-        for item in sorted(details, key=lambda item: (item[0], order[item[1]], item[2], item[3], item[4], item[5])):
-            stream.write('%s %s %s %s %s %s %.5f %.5f %+.5f\n' % (item[0], item[1], item[2].replace(' ', '_'), *item[3:]))
+        stream.write('model arc port clock edge model flat optimism\n')
+        for label, found in results:
+            for item in sorted(found, key=lambda item: item[1:5]):
+                stream.write('%s %s %s %s %s %.5f %.5f %+.5f\n' % (label.replace(' ', ':'), item[1].replace(' ', '_'),
+                                                                   item[2], item[3], item[4], item[5], item[6], item[0]))
     print('\n'.join(lines))
-    print(f'views_compare: PASS {len(details)} arcs of {len(arguments.corners)} corners compared, table in {arguments.output}')
+    for summary in summaries:
+        print(f'views_compare: {summary}')
+    total = sum(len(found) for _, found in results)
+    if over:
+        for label, item in sorted(over, key=lambda entry: -entry[1][0])[:20]:
+            print(f'FAIL {label}: {item[1]} {item[4]} of {item[2]} to {item[3]} favours the chip by {item[0]:.4f} ns '
+                  f'(model {item[5]:.5f}, flat {item[6]:.5f})')
+        print(f'views_compare: FAIL {len(over)} of {total} arcs favour the chip by more than {arguments.limit:.3f} ns')
+        sys.exit(1)
+    print(f'views_compare: PASS {total} arcs of {len(results)} models within {arguments.limit:.3f} ns of flat timing, '
+          f'table in {arguments.output}')
 
 
 if __name__ == '__main__':

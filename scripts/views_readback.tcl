@@ -8,7 +8,15 @@ if {[info exists ::env(VIEWS_DIR)]} {
 if {[info exists ::env(DEF)]} {
   set def $::env(DEF)
 }
-set models {slow fast}
+# one mode a session: OpenSTA matches the cells of every library read and
+# warns where the modes' arcs differ
+set mode $::env(MODE)
+set models {}
+foreach corner {slow fast} {
+  foreach side {early late} {
+    lappend models dockage_wto_${mode}_${corner}_$side
+  }
+}
 set failures 0
 
 proc fail {message} {
@@ -17,10 +25,10 @@ proc fail {message} {
 }
 
 foreach file [list $views_dir/dockage_wto.lef $views_dir/dockage_wto.v $def \
-              {*}[lmap corner $models {format %s/dockage_wto_%s.lib $views_dir $corner}]] {
+              {*}[lmap model $models {format %s/%s.lib $views_dir $model}]] {
   if {![file exists $file]} {
     puts "FAIL no file $file"
-    puts "views_readback: FAIL"
+    puts "views_readback $mode: FAIL"
     exit 1
   }
 }
@@ -39,7 +47,7 @@ while {[gets $stream line] >= 0} {
 close $stream
 if {$die eq "" || $units eq ""} {
   fail "no DIEAREA or UNITS in $def"
-  puts "views_readback: FAIL"
+  puts "views_readback $mode: FAIL"
   exit 1
 }
 
@@ -52,7 +60,7 @@ read_lef $views_dir/dockage_wto.lef
 set master [[ord::get_db] findMaster dockage_wto]
 if {$master eq "NULL"} {
   fail "the LEF has no macro dockage_wto"
-  puts "views_readback: FAIL"
+  puts "views_readback $mode: FAIL"
   exit 1
 }
 set dbu [[ord::get_db] getDbuPerMicron]
@@ -98,8 +106,8 @@ read_liberty $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
-foreach corner $models {
-  read_liberty $views_dir/dockage_wto_$corner.lib
+foreach model $models {
+  read_liberty $views_dir/$model.lib
 }
 read_verilog $views_dir/dockage_wto.v
 link_design dockage_wto
@@ -169,20 +177,20 @@ compare LEF $netlist_pins $lef_pins
 if {[lsort -stride 2 $lef_supplies] ne {VDD power VSS ground}} {
   fail "LEF supply pins {$lef_supplies}, not VDD power and VSS ground"
 }
-foreach corner $models {
-  lassign [liberty_pins dockage_wto_$corner] pins supplies
+foreach model $models {
+  lassign [liberty_pins $model] pins supplies
   if {[dict size $pins] == 0} {
-    fail "no cell dockage_wto in library dockage_wto_$corner"
+    fail "no cell dockage_wto in library $model"
     continue
   }
-  compare "Liberty $corner" $netlist_pins $pins
+  compare "Liberty $model" $netlist_pins $pins
   if {[lsort -stride 2 $supplies] ne {VDD power VSS ground}} {
-    fail "Liberty $corner supply pins {$supplies}, not VDD power and VSS ground"
+    fail "Liberty $model supply pins {$supplies}, not VDD power and VSS ground"
   }
 }
 
 if {$failures > 0} {
-  puts "views_readback: FAIL ($failures)"
+  puts "views_readback $mode: FAIL ($failures)"
   exit 1
 }
-puts "views_readback: PASS"
+puts "views_readback $mode: PASS"
