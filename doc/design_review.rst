@@ -224,3 +224,72 @@ Found while writing the specification
      - The flip is made in a cycle with no voice issued, so every voice of
        the next tick reads its new page.
      - bench ``test=pages``
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (power recovery, spare cells, decoupling and
+bounding timing models) was reviewed against its limits and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A spare flip-flop with its clock and scan inputs tied and its output
+       open is a register with no clock (``check_setup -no_clock`` fails), a
+       flop in no chain (the floorplan check and the scan shift fail) and,
+       if marked ``dont_touch``, stops the tree builder.
+     - serious
+     - Spare flip-flops are scan flip-flops of their domain, clocked by a
+       leaf of its tree, stitched into its chain at any place but the last,
+       created before scan stitching and not ``dont_touch``.
+     - ``make check-floorplan``, ``make check-scan``, sign-off constrained
+       and clocks on the release 1.1 layout (run release-5)
+   * - P2
+     - A tree with leaf clusters of 16 sinks breaks the library's fanout
+       limit of 8, which sign-off holds on clock nets too, so about 590
+       leaf drivers stay whatever their size.
+     - serious
+     - Leaf fanout stays at 8. The savings come from the branch and
+       repeater buffers (``buf_8`` in place of ``buf_16``, a repeater every
+       200 um) and ``buf_2`` leaves, each trial judged on fanout, clock
+       slew and skew beside power.
+     - trials tree-1 to tree-9 (clock power record); sign-off electrical
+       and ``make check-clocks`` in run release-5
+   * - P3
+     - Taking clock-buffer area out lowers utilization to about 51.5%, and
+       the project's check failed outside 52 +/- 0.5 points, while no cell
+       may be added to hold the figure up.
+     - serious
+     - The outline stays frozen. The check tests the frozen die and core
+       and a ceiling of 52.5%, and the README gives the measured figure
+       beside the 52% that sized the outline.
+     - ``make check-utilization``, sign-off goal on ``die_area_um2``
+       (run release-5)
+   * - P4
+     - Power was averaged over the whole bench run, reset and table loading
+       included, so slower table loading would lower the figure with no
+       change to the sustained frames. Over the frames alone release 1.0
+       draws 58.25 mW, not 39.65 mW.
+     - serious
+     - Power and static IR drop are taken from the bench's
+       ``workload_from_ns`` to ``workload_to_ns``; the goal is at most
+       49.5 mW, 15% below 58.25 mW; release 1.0's figures are restated.
+     - sign-off power and ir with the window (runs r10 and release-5);
+       ``signoff run --only lock``
+   * - P5
+     - Decap placed before detailed routing is removed by the ECO stage,
+       which removes every filler before its repair and places fill alone
+       afterwards, so the final layout again holds none.
+     - moderate
+     - Decap is placed before the trunks' detailed route with part of each
+       row left free for hold cells, the ECO stage keeps it, and its
+       capacitance is counted on the final database.
+     - ``make check-decap`` on the final database and sign-off DRC (run
+       release-5)
