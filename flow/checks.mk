@@ -52,3 +52,38 @@ check-utilization: $(CHECK_ODB) scripts/utilization.py
 	@mkdir -p $(CHECKS_DIR)
 	@set -o pipefail; $(OPENROAD) -python -no_init -exit scripts/utilization.py $(CHECK_ODB) \
 	  $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET)) 2>&1 | grep -v -E "^(OpenROAD|Features|This program|Components)" | tee $(CHECKS_DIR)/utilization.log
+
+# windowed power by cell class and by unit, from the sign-off command's power
+# check; POWER_BEFORE="LABEL SIGNOFF_DIR NETLIST" adds an earlier run beside it
+POWER_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)
+POWER_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+POWER_LABEL ?= build
+POWER_BEFORE ?=
+POWER_LIBERTY = $(foreach lib,$(TYPICAL_LIBS),--liberty $(lib))
+
+.PHONY: power-breakdown power-breakdown-test
+
+power-breakdown: scripts/power_breakdown.py
+	@mkdir -p $(BUILD_DIR)/power
+	@$(PYTHON) scripts/power_breakdown.py $(if $(POWER_BEFORE),--run $(POWER_BEFORE)) \
+	  --run $(POWER_LABEL) $(POWER_SIGNOFF_DIR) $(POWER_NETLIST) $(POWER_LIBERTY) \
+	  --output $(BUILD_DIR)/power/breakdown.rst
+	@cat $(BUILD_DIR)/power/breakdown.rst
+
+# each bad power table must stop the breakdown with its own message
+POWER_BAD_CASES = truncated:"unparsed row" short:"apart" columns:"column total_w missing"
+
+power-breakdown-test: scripts/power_breakdown.py
+	@failed=0; \
+	for case in $(POWER_BAD_CASES); do \
+	  name=$${case%%:*}; expected=$${case#*:}; \
+	  if output=$$($(PYTHON) scripts/power_breakdown.py --run $$name tests/cases/power_$$name $(POWER_NETLIST) \
+	       $(POWER_LIBERTY) 2>&1); then \
+	    echo "power-breakdown-test: FAIL $$name was accepted"; failed=1; \
+	  elif echo "$$output" | grep -q "$$expected"; then \
+	    echo "power-breakdown-test: $$name refused: $$output"; \
+	  else \
+	    echo "power-breakdown-test: FAIL $$name refused for another reason: $$output"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "power-breakdown-test: PASS"
