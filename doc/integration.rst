@@ -363,6 +363,118 @@ The SRAMs are not on the chains, and their BIST ports are tied off. They are
 tested through the AHB slave, which can write and read back every word of
 every SRAM while the block is stopped (``CTRL.STOP``).
 
+Spare cells
+-----------
+
+The block carries 44 groups of spare cells, so that a later change of a gate
+or a register can be made on Metal1 to Metal5 and the vias alone. They are
+placed in the channel between the table SRAM row and the south row, which
+the placement script finds from the macros and their keep-outs (491.5 to
+3689.9 um in x, up to 670.4 um in y, down to the south keep-outs or to the
+core edge in the pocket between ``u_param_hi`` and ``u_delay``).
+
+Every group contains the same cells, side by side in one row:
+
+=====================  =====  ===========================================
+cell                   count  inputs
+=====================  =====  ===========================================
+``sg13g2_inv_1``       2      ``A`` on the group's tie-low net
+``sg13g2_nand2_1``     1      ``A`` and ``B`` on the tie-high net
+``sg13g2_nor2_1``      1      ``A`` and ``B`` on the tie-low net
+``sg13g2_mux2_1``      1      ``A0`` and ``A1`` high, ``S`` low
+``sg13g2_buf_1``       1      ``A`` on the tie-low net
+``sg13g2_sdfrbpq_1``   1      see below
+``sg13g2_tielo``       1      drives six inputs
+``sg13g2_tiehi``       1      drives five inputs, the flip-flop's reset
+=====================  =====  ===========================================
+
+The gates' outputs are left open. The gates and tie cells are dont_touch,
+so that repair never sizes, buffers or removes them. Their supply pins are
+joined by the placement script, since ``global_connect`` skips dont_touch
+cells.
+
+The flip-flop is the scan flip-flop of the rest of the design and belongs to
+the clock domain of most scan flip-flops within 150 um of its group. Its
+``CLK`` is joined to the domain's clock port before the clock tree is built,
+so the tree builder takes it as a sink of the ungated tree. ``D`` is driven
+from its own ``Q``, so the flip-flop holds its state in functional mode, its
+``D`` is a timed endpoint and the scan stitcher does not take it for a
+synchronizer's first stage. ``RESET_B`` is on the tie-high net. It is
+stitched into its domain's chain like any other flip-flop, but never as the
+last one, and it is not dont_touch, because the tree builder stops on a
+dont_touch sink. A change that uses it keeps ``SCD``, ``SCE`` and the
+``Q`` to the next flip-flop of the chain, and reconnects ``D``, ``RESET_B``
+and further loads of ``Q``. With the spares the ten chains hold 4,722
+flip-flops in the trial placement, all of which shift in
+``make check-scan``.
+
+The groups stand in two staggered rows, one along the table row's keep-outs
+and one along the south keep-outs, each 123.0 um from its edge, with 168.3 um
+between the groups of a row. With a reach r of 150 um and the channel's
+deepest part h = 518.9 um high, the inset d = (h - r) / 3 and a spacing of
+2 sqrt(r^2 - d^2) cover both edges and the band between the rows. Where the
+pocket and the shelf over ``u_delay`` still leave a channel point beyond
+150 um, the script adds a group at that point, moved inwards. Once
+legalized, every channel point lies within 160 um of a group's centre, which
+``make check-floorplan`` holds together with the groups' cells and ties, and
+the flip-flops' clock, state, reset and chains. The trial placement behind
+the table below reached 154.4 um.
+
+The table was written by ``scripts/spare_list.tcl`` (``ODB=... openroad
+-no_init -exit scripts/spare_list.tcl``) from the clock-tree database of the
+spare-cell trial built on release 1.0's floorplan and power grid. The place
+counts the flip-flops from ``scan_in``, and x and y give the flip-flop's lower
+left corner.
+
+=====  =========  =========  ============  =====  ============
+group  x (um)     y (um)     domain        chain  place
+=====  =========  =========  ============  =====  ============
+00        525.12     412.02  ``core_clk``  3      13 of 551
+01        549.12     275.94  ``core_clk``  1      1 of 551
+02        571.68     548.10  ``core_clk``  6      550 of 551
+03        656.16     275.94  ``core_clk``  1      2 of 551
+04        740.16     548.10  ``core_clk``  6      549 of 551
+05        824.16     275.94  ``core_clk``  1      15 of 551
+06        908.64     548.10  ``core_clk``  6      529 of 551
+07        992.64     275.94  ``core_clk``  1      29 of 551
+08       1076.64     548.10  ``core_clk``  6      503 of 551
+09       1161.12     272.16  ``core_clk``  1      49 of 551
+10       1241.76     548.10  ``core_clk``  6      483 of 551
+11       1257.60     230.58  ``core_clk``  1      467 of 551
+12       1329.60     294.84  ``core_clk``  2      451 of 551
+13       1413.60     548.10  ``core_clk``  6      451 of 551
+14       1497.60     291.06  ``core_clk``  2      448 of 551
+15       1582.08     551.88  ``core_clk``  6      431 of 551
+16       1666.08     291.06  ``core_clk``  2      427 of 551
+17       1750.08     548.10  ``core_clk``  6      411 of 551
+18       1834.56     291.06  ``core_clk``  2      405 of 551
+19       1918.56     548.10  ``core_clk``  6      408 of 551
+20       2002.56     287.28  ``core_clk``  2      380 of 551
+21       2067.84     226.80  ``core_clk``  1      356 of 551
+22       2087.04     548.10  ``core_clk``  6      401 of 551
+23       2171.04     275.94  ``core_clk``  1      197 of 551
+24       2255.04     548.10  ``core_clk``  6      398 of 551
+25       2339.52     275.94  ``core_clk``  1      198 of 551
+26       2423.52     548.10  ``core_clk``  6      387 of 551
+27       2507.52     275.94  ``core_clk``  1      218 of 551
+28       2592.00     548.10  ``core_clk``  6      365 of 551
+29       2676.00     275.94  ``core_clk``  1      242 of 551
+30       2760.00     548.10  ``core_clk``  6      345 of 551
+31       2844.48     154.98  ``core_clk``  0      354 of 551
+32       2907.84     347.76  ``core_clk``  2      250 of 551
+33       2928.48     548.10  ``core_clk``  6      344 of 551
+34       3012.96     147.42  ``core_clk``  0      289 of 551
+35       3096.96     548.10  ``core_clk``  6      337 of 551
+36       3167.52     347.76  ``core_clk``  2      269 of 551
+37       3180.96     147.42  ``core_clk``  0      276 of 551
+38       3265.44     551.88  ``core_clk``  6      325 of 551
+39       3349.44     487.62  ``core_clk``  5      313 of 551
+40       3433.44     544.32  ``core_clk``  6      299 of 551
+41       3517.92     491.40  ``core_clk``  5      288 of 551
+42       3601.92     548.10  ``core_clk``  6      279 of 551
+43       3624.48     491.40  ``core_clk``  5      276 of 551
+=====  =========  =========  ============  =====  ============
+
 Known limits
 ------------
 

@@ -81,6 +81,206 @@ foreach flop $capture_flops {
   $flop setPlacementStatus PLACED
 }
 
+# Spare groups for metal-only changes: gates on tie cells with open outputs,
+# and a scan flop of the domain around it, clocked from the domain's port
+# before the tree is built, stitched into its chain and with D from its own Q.
+# The flop is not dont_touch, because the tree builder stops on such a sink.
+set dbu [$block getDbUnitsPerMicron]
+set spare_reach 150.0
+
+# channel between the table row and the south row
+set core_box [$block getCoreArea]
+set core_middle [expr {([$core_box yMin] + [$core_box yMax]) / 2.0 / $dbu}]
+set channel_x0 {}
+set channel_x1 {}
+set channel_top {}
+set channel_floors {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set halo [$macro getHalo]
+  set x0 [expr {double([$box xMin] - [$halo xMin]) / $dbu}]
+  set x1 [expr {double([$box xMax] + [$halo xMax]) / $dbu}]
+  if {([$box yMin] + [$box yMax]) / 2.0 / $dbu > $core_middle} {
+    set bottom [expr {double([$box yMin] - [$halo yMin]) / $dbu}]
+    set channel_x0 [expr {$channel_x0 eq "" ? [$box xMin] / double($dbu) : min($channel_x0, [$box xMin] / double($dbu))}]
+    set channel_x1 [expr {$channel_x1 eq "" ? [$box xMax] / double($dbu) : max($channel_x1, [$box xMax] / double($dbu))}]
+    set channel_top [expr {$channel_top eq "" ? $bottom : min($channel_top, $bottom)}]
+  } else {
+    lappend channel_floors [list $x0 $x1 [expr {double([$box yMax] + [$halo yMax]) / $dbu}]]
+  }
+}
+
+proc channel_floor {x0 x1} {
+  set floor [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach keepout $::channel_floors {
+    lassign $keepout left right top
+    if {$left < $x1 && $right > $x0} {
+      set floor [expr {max($floor, $top)}]
+    }
+  }
+  return $floor
+}
+
+# Two staggered rows, one along each row of keep-outs. With the rows d from
+# the edges of the deepest part, a spacing of 2 sqrt(r^2 - d^2) along a row
+# covers both edges, and d = (h - r) / 3 also covers the band between them.
+set lowest_floor [tcl::mathfunc::min {*}[lmap keepout $channel_floors {lindex $keepout 2}]]
+set inset [expr {($channel_top - $lowest_floor - $spare_reach) / 3.0}]
+set count [expr {int(ceil(($channel_x1 - $channel_x0) / (2.0 * sqrt($spare_reach ** 2 - $inset ** 2))))}]
+set spare_pitch [expr {($channel_x1 - $channel_x0) / $count}]
+set spare_sites {}
+for {set i 0} {$i < $count} {incr i} {
+  lappend spare_sites [list [expr {$channel_x0 + ($i + 0.5) * $spare_pitch}] [expr {$channel_top - $inset}]]
+}
+for {set i 0} {$i <= $count} {incr i} {
+  set x [expr {min(max($channel_x0 + $i * $spare_pitch, $channel_x0 + $inset / 2), $channel_x1 - $inset / 2)}]
+  lappend spare_sites [list $x [expr {[channel_floor [expr {$x - 20}] [expr {$x + 20}]] + $inset}]]
+}
+
+# channel points on a 10 um grid; where the pocket between the south macros
+# or the shelf over the delay-line SRAM leaves one beyond reach, a group goes
+# in at it, moved inwards by at most half the reach on each axis
+set points {}
+for {set x $channel_x0} {$x <= $channel_x1 + 1e-6} {set x [expr {$x + 10.0}]} {
+  set floor [channel_floor $x $x]
+  for {set y $floor} {$y <= $channel_top + 1e-6} {set y [expr {$y + 10.0}]} {
+    lappend points [list $x $y]
+  }
+}
+set nearest {}
+foreach point $points {
+  lassign $point px py
+  set best 1e9
+  foreach site $spare_sites {
+    lassign $site sx sy
+    set best [expr {min($best, hypot($px - $sx, $py - $sy))}]
+  }
+  lappend nearest $best
+}
+while {1} {
+  set worst [tcl::mathfunc::max {*}$nearest]
+  if {$worst <= $spare_reach} {
+    break
+  }
+  lassign [lindex $points [lsearch -exact -real $nearest $worst]] px py
+  set middle [expr {($channel_top + [channel_floor $px $px]) / 2.0}]
+  set step [expr {min($inset, $spare_reach / 2)}]
+  set y [expr {$py < $middle ? $py + min($step, $middle - $py) : $py - min($step, $py - $middle)}]
+  set x [expr {min(max($px, $channel_x0 + $step / 2), $channel_x1 - $step / 2)}]
+  lappend spare_sites [list $x $y]
+  set nearest [lmap point $points distance $nearest {
+    expr {min($distance, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}
+  }]
+}
+puts [format "spare cells: %d groups, pitch %.1f um, inset %.1f um, every channel point within %.1f um" \
+  [llength $spare_sites] $spare_pitch $inset [tcl::mathfunc::max {*}$nearest]]
+
+# each group's domain is that of most scan flops within reach
+set domain_flops {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend domain_flops [list [get_name $clock] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+}
+
+proc spare_domain {x y} {
+  set votes [dict create]
+  set closest {}
+  set closest_distance 1e9
+  foreach flop $::domain_flops {
+    lassign $flop clock fx fy
+    set distance [expr {hypot($fx - $x, $fy - $y)}]
+    if {$distance <= $::spare_reach} {
+      dict incr votes $clock
+    }
+    if {$distance < $closest_distance} {
+      set closest $clock
+      set closest_distance $distance
+    }
+  }
+  if {[dict size $votes] == 0} {
+    return $closest
+  }
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+}
+
+# the group's cells side by side in the row nearest its site
+set spare_cells {
+  inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
+  mux sg13g2_mux2_1 buf sg13g2_buf_1 flop sg13g2_sdfrbpq_1 low sg13g2_tielo high sg13g2_tiehi
+}
+set spare_ties {
+  low {zero L_LO {inv0 A inv1 A buf A nor A nor B mux S}}
+  high {one L_HI {nand A nand B mux A0 mux A1 flop RESET_B}}
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set supply(VDD) [$block findNet VDD]
+set supply(VSS) [$block findNet VSS]
+set group 0
+foreach site [lsort -real -index 0 $spare_sites] {
+  lassign $site x y
+  set prefix [format spare_%02d $group]
+  set width 0
+  foreach {role master} $spare_cells {
+    set cell($role) [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$role]
+    incr width [[$cell($role) getMaster] getWidth]
+  }
+  set row_found {}
+  set row_distance {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > round($x * $dbu) - $width || [$box xMax] < round($x * $dbu) + $width} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - round($y * $dbu))}]
+    if {$row_distance eq "" || $distance < $row_distance} {
+      set row_found $row
+      set row_distance $distance
+    }
+  }
+  set row_box [$row_found getBBox]
+  set left [expr {[$row_box xMin] + (round($x * $dbu) - $width / 2 - [$row_box xMin]) / $site_width * $site_width}]
+  foreach {role master} $spare_cells {
+    $cell($role) setOrient [$row_found getOrient]
+    $cell($role) setLocation $left [$row_box yMin]
+    $cell($role) setPlacementStatus PLACED
+    incr left [[$cell($role) getMaster] getWidth]
+  }
+
+  # ties, own state, clock and scan enable
+  foreach {tie wiring} $spare_ties {
+    lassign $wiring level output pins
+    set net [odb::dbNet_create $block ${prefix}_$level]
+    [$cell($tie) findITerm $output] connect $net
+    foreach {role pin} $pins {
+      [$cell($role) findITerm $pin] connect $net
+    }
+  }
+  set state [odb::dbNet_create $block ${prefix}_state]
+  [$cell(flop) findITerm Q] connect $state
+  [$cell(flop) findITerm D] connect $state
+  set clock [spare_domain $x $y]
+  [$cell(flop) findITerm CLK] connect [[$block findBTerm $clock] getNet]
+  [$cell(flop) findITerm SCE] connect $scan_enable
+
+  # global_connect skips dont_touch cells, so their supplies are joined here
+  foreach {role master} $spare_cells {
+    [$cell($role) findITerm VDD] connect $supply(VDD)
+    [$cell($role) findITerm VSS] connect $supply(VSS)
+    if {$role ne "flop"} {
+      $cell($role) setDoNotTouch 1
+    }
+  }
+  incr group
+}
+
 source flow/scan_stitch.tcl
 
 # port buffers, then slew, capacitance and fanout at every corner; the margin

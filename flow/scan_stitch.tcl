@@ -176,10 +176,14 @@ foreach {clock ports} $chain_ports {
   foreach port $ports band $bands {
     lassign [split_units $band 2] lower upper
     set order [concat [lsort -command by_x $upper] [lreverse [lsort -command by_x $lower]]]
-    # a first stage without a single second stage moves off the end
-    if {[llength $order] > 1 && [info exists first_stage([lindex $order end end])]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # the last unit that is neither a first stage without a single second
+    # stage nor a spare flop ends the chain
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && ([info exists first_stage([lindex $order $end end])]
+        || [string match spare_* [[lindex $order $end end] getName]])} {
+      incr end -1
     }
+    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
     set flops {}
     foreach unit $order {
       lappend flops {*}$unit

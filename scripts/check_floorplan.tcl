@@ -494,6 +494,8 @@ if {$stitched == 0 && !$placed} {
       fail "chain $port holds [llength $chain] flops, over about 600"
     } elseif {$last_first} {
       fail "chain $port ends on a synchronizer's first stage"
+    } elseif {[llength $chain] > 0 && [string match spare_* [[lindex $chain end] getName]]} {
+      fail "chain $port ends on spare flop [[lindex $chain end] getName]"
     } else {
       pass "chain $port: [llength $chain] flops, all in $clock"
     }
@@ -503,6 +505,164 @@ if {$stitched == 0 && !$placed} {
     pass "every one of [llength $scan_flops] scan flops is in a chain"
   } else {
     fail "$missing scan flops in no chain"
+  }
+}
+
+# spare cells: complete groups, gates tied with open outputs, each flop a
+# scan flop of its domain holding its own state, and every channel point
+# within reach of a group
+# groups are laid out for 150 um; legalisation moves them by a few microns
+set spare_reach 160.0
+set spare_masters {
+  inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
+  mux sg13g2_mux2_1 buf sg13g2_buf_1 flop sg13g2_sdfrbpq_1 low sg13g2_tielo high sg13g2_tiehi
+}
+array unset spare
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_([a-z0-9]+)$} [$inst getName] -> group role]} {
+    set spare($group,$role) $inst
+    set spare_groups($group) 1
+  }
+}
+
+proc tie_driven {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+set spare_faults 0
+set spare_centres {}
+foreach group [lsort [array names spare_groups]] {
+  set complete 1
+  foreach {role master} $spare_masters {
+    if {![info exists spare($group,$role)] || [[$spare($group,$role) getMaster] getName] ne $master} {
+      fail "spare group $group has no $master as $role"
+      incr spare_faults
+      set complete 0
+    }
+  }
+  if {!$complete} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach {role master} $spare_masters {
+    set inst $spare($group,$role)
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    if {[lsearch -exact {flop low high} $role] >= 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![tie_driven [$iterm getNet]]} {
+        fail "spare input [$inst getName]/[[$iterm getMTerm] getName] is not on a tie cell"
+        incr spare_faults
+      }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        fail "spare output [$inst getName]/[[$iterm getMTerm] getName] drives a load"
+        incr spare_faults
+      }
+    }
+    if {![$inst isDoNotTouch]} {
+      fail "spare gate [$inst getName] is not dont_touch"
+      incr spare_faults
+    }
+  }
+  set count [expr {[llength $spare_masters] / 2}]
+  lappend spare_centres [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+
+  set flop $spare($group,flop)
+  set name [$flop getName]
+  set domain [clock_domain $flop]
+  if {$domain eq "none"} {
+    fail "spare flop $name is clocked from no clock port"
+    incr spare_faults
+  }
+  if {[$flop isDoNotTouch]} {
+    fail "spare flop $name is dont_touch, which stops the tree builder"
+    incr spare_faults
+  }
+  set state [[$flop findITerm Q] getNet]
+  if {$state eq "NULL" || [[$flop findITerm D] getNet] ne $state} {
+    fail "spare flop $name does not take D from its own Q"
+    incr spare_faults
+  }
+  if {![tie_driven [[$flop findITerm RESET_B] getNet]]
+      || [[[[driver_of [[$flop findITerm RESET_B] getNet]] getInst] getMaster] getName] ne "sg13g2_tiehi"} {
+    fail "spare flop $name has its reset on no tiehi cell"
+    incr spare_faults
+  }
+  if {[info exists in_chain($flop)] && [lindex $chain_clocks $in_chain($flop)] ne $domain} {
+    fail "spare flop $name of $domain is on chain $in_chain($flop)"
+    incr spare_faults
+  }
+}
+if {[array size spare_groups] == 0} {
+  fail "no spare cell groups"
+} elseif {$spare_faults == 0} {
+  pass "[array size spare_groups] spare groups complete, gates tied with open outputs, flops on own state and clock"
+}
+
+# reach over the channel between the table row and the south row
+set channel_x0 {}
+set channel_floors {}
+set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    continue
+  }
+  if {([$box yMin] + [$box yMax]) / 2.0 > $core_middle} {
+    set bottom [expr {[$box yMin] - [$halo yMin]}]
+    if {$channel_x0 eq ""} {
+      lassign [list [$box xMin] [$box xMax] $bottom] channel_x0 channel_x1 channel_top
+    }
+    set channel_x0 [expr {min($channel_x0, [$box xMin])}]
+    set channel_x1 [expr {max($channel_x1, [$box xMax])}]
+    set channel_top [expr {min($channel_top, $bottom)}]
+  } else {
+    lappend channel_floors [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box xMax] + [$halo xMax]}] \
+      [expr {[$box yMax] + [$halo yMax]}]]
+  }
+}
+if {$channel_x0 eq "" || [llength $spare_centres] == 0} {
+  fail "no channel or no spare group to measure the reach"
+} else {
+  set farthest 0.0
+  set farthest_at {}
+  for {set x $channel_x0} {$x <= $channel_x1} {incr x [expr {10 * $dbu}]} {
+    set floor $core_y0
+    foreach keepout $channel_floors {
+      lassign $keepout left right top
+      if {$left <= $x && $right >= $x} {
+        set floor [expr {max($floor, $top)}]
+      }
+    }
+    for {set y $floor} {$y <= $channel_top} {incr y [expr {10 * $dbu}]} {
+      set best 1e9
+      foreach centre $spare_centres {
+        set best [expr {min($best, hypot([microns $x] - [lindex $centre 0], [microns $y] - [lindex $centre 1]))}]
+      }
+      if {$best > $farthest} {
+        set farthest $best
+        set farthest_at [format "(%.1f, %.1f)" [microns $x] [microns $y]]
+      }
+    }
+  }
+  set channel [format "channel %.1f to %.1f um wide, up to %.1f um" [microns $channel_x0] [microns $channel_x1] [microns $channel_top]]
+  if {$farthest <= $spare_reach} {
+    pass [format "every point of the %s within %.1f um of a spare group" $channel $farthest]
+  } else {
+    fail [format "a point of the %s at %s is %.1f um from the nearest spare group, over %.0f" \
+      $channel $farthest_at $farthest $spare_reach]
   }
 }
 
