@@ -3,12 +3,15 @@ CHECK_ODB ?= $(BUILD_DIR)/final/dockage_wto.odb
 CHECK_GDS ?= $(BUILD_DIR)/final/dockage_wto.gds
 SCAN_ODB ?= $(CHECK_ODB)
 CLOCK_SPEF_DIR ?= $(BUILD_DIR)/views
-UTILIZATION_TARGET ?= 52
+FROZEN_DIE = 4181.94 1045.485
+FROZEN_CORE = 20.16 22.68 4141.44 994.14
+UTILIZATION_CEILING ?= 52.5
 PYTHON_EXE ?= python3
 
-.PHONY: checks check-scan check-reset check-clocks check-clock-layers check-gds check-utilization
+.PHONY: checks check-scan check-reset check-clocks check-clock-layers check-gds check-utilization \
+        check-decap
 
-checks: check-reset check-scan check-clocks check-clock-layers check-gds check-utilization
+checks: check-reset check-scan check-clocks check-clock-layers check-gds check-utilization check-decap
 
 # every scan chain of the layout's netlist shifts
 check-scan: $(SCAN_ODB) scripts/scan_shift_sim scripts/scan_shift_tb.v
@@ -47,8 +50,16 @@ check-gds: $(CHECK_GDS) scripts/gds_checks.py
 	@mkdir -p $(CHECKS_DIR)
 	@set -o pipefail; $(PYTHON_EXE) scripts/gds_checks.py $(CHECK_GDS) | tee $(CHECKS_DIR)/gds.log
 
-# cells and macros over the core, without fill
+# the frozen outline, and cells and macros over the core without fill and decap
 check-utilization: $(CHECK_ODB) scripts/utilization.py
 	@mkdir -p $(CHECKS_DIR)
 	@set -o pipefail; $(OPENROAD) -python -no_init -exit scripts/utilization.py $(CHECK_ODB) \
-	  $(if $(UTILIZATION_TARGET),--target $(UTILIZATION_TARGET)) 2>&1 | grep -v -E "^(OpenROAD|Features|This program|Components)" | tee $(CHECKS_DIR)/utilization.log
+	  --die $(FROZEN_DIE) --core $(FROZEN_CORE) --ceiling $(UTILIZATION_CEILING) 2>&1 \
+	  | grep -v -E "^(OpenROAD|Features|This program|Components)" | tee $(CHECKS_DIR)/utilization.log
+
+# decap by master, its capacitance and the free sites left; no decap fails
+check-decap: $(CHECK_ODB) scripts/decap_count.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@BUILD_DIR=$(BUILD_DIR) ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit scripts/decap_count.tcl > $(CHECKS_DIR)/decap.log 2>&1; \
+	  status=$$?; grep -E "^(sg13g2_decap|decap|row sites|free sites|FAIL)" $(CHECKS_DIR)/decap.log; \
+	  grep -q "decap_count: PASS" $(CHECKS_DIR)/decap.log && test $$status -eq 0

@@ -22,7 +22,7 @@ foreach net [$block getNets] {
 write_db $final_dir/dockage_wto.odb
 write_def $final_dir/dockage_wto.def
 
-# netlist without the fill cells, which have no signal pins
+# netlist without the fill and decap cells, which have no signal pins
 set fill_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isFiller]} {

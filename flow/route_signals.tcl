@@ -19,7 +19,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 release_trunks $held
 check_antennas -report_file $build_dir/route/antennas.rpt
 
-# fill only: the kit's decap cells break Metal1 spacing
+# fill only, around the decap placed before routing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
