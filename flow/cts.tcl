@@ -82,6 +82,43 @@ set_propagated_clock [all_clocks]
 # works on legal places
 detailed_placement
 
+# The tree builder gave the roots of four small gated trees 16 leaves, twice
+# the library's fanout limit, which sign-off holds on clock nets too (run
+# trial-1). Such loads are split by position behind buf_8s, ahead of the
+# balancing below.
+set split 0
+foreach net [sta::find_all_clk_nets] {
+  set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set placed {}
+  foreach load $loads {
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    lappend placed [list $x $y $load]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {([llength $placed] + 7) / 8}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+    set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap entry $group {lindex $entry 2}] \
+      -location $location -buffer_name clksplit -net_name clksplit_net
+    incr split
+  }
+  puts "[$net getName]: [llength $loads] loads split in $groups"
+}
+if {$split > 0} {
+  detailed_placement
+}
+
 estimate_parasitics -placement
 
 # A sparse subtree can join a leaf buffer to a branch point a millimetre
