@@ -56,3 +56,39 @@ slew inside their limits. Its composition::
     sg13g2_buf_16    clkbuf     n=    5  tot 0.23 mW   (slew swaps)
 
 The routed result and the sign-off power are in the release-1.1 record.
+
+With the RTL's finer clock gating
+---------------------------------
+
+Run trial-1 (a whole ``make signoff`` of commit b387989: tree-9's options
+and the RTL with 125 clock gates) drew 53.41 mW over the workload, against
+58.25 mW for run r10. Split by class from the two runs' instance tables:
+
+===========================  ================  ================  ========
+class                        r10 (mW, cells)   trial-1            change
+===========================  ================  ================  ========
+clock buffers                11.81 (1,793)     9.23 (2,091)      -2.59
+registers                    14.10 (4,678)     11.06 (4,779)     -3.04
+clock gates                  0.15 (63)         0.30 (125)        +0.15
+data buffers and hold cells  3.31 (6,360)      3.86 (6,847)      +0.55
+other logic                  4.62              4.70              +0.09
+SRAMs                        24.26             24.26             0.00
+total                        58.25             53.41             -4.84
+===========================  ================  ================  ========
+
+(Here every cell named by the tree builder or the flow's tree steps counts
+as a clock buffer, which puts the tree's root repeater there too.) Each
+of the 62 new gated nets got a tree of its own, and the tree builder took
+their leaves from the tree buffer: 805 ``buf_8`` leaves under the gates drew
+2.84 mW. It also gave the roots of four gated trees 16 loads, which failed
+sign-off's fanout limit of 8 on clock nets in trial-1. The flow now splits such
+loads behind ``buf_8`` buffers (tree-10, the same tree otherwise: setup
++0.236 ns, skew 0.415 ns with the SRAMs).
+
+Tree-11 then made every ``buf_8`` that drives only register or gate clock
+pins a ``buf_2``, and the tree builder's delay buffers ``buf_4`` (1,022
+cells), with the slew walk making 47 of them stronger again. The tree's
+estimate fell from 12.05 to 9.28 mW, but core skew rose to 0.691 ns, over
+the 0.6 ns limit: the slower leaves spread the register arrivals from 3.92
+to 4.61 ns, and eight balancing walks did not converge to the 99th
+percentile target of 4.46 ns. The change was not kept.
