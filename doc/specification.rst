@@ -643,7 +643,12 @@ clock           period    shift       contents
 The three clocks are asynchronous to each other. Every domain has clock
 gates (``wto_icg``, the kit's ``sg13g2_slgcp_1``). The lane and the
 decimator are gated while idle, and register banks by their write enables.
-``scan_en`` opens every gate.
+Inside the lane each stage is clocked only when a voice enters it, and the
+fields that pass unchanged down the pipeline are written once into rings
+of gated entries and read back at the stage that needs them. The
+decimator's multiply steps, results, write data and pointers, and the
+configuration unit's counters and request addresses, are clocked by their
+load conditions. ``scan_en`` opens every gate.
 
 Resets
 ~~~~~~
@@ -794,6 +799,26 @@ pitch run over each SRAM row and join the macros' Metal4 supply pins
 Metal5 stripes, because Metal5 carries the clock trunks and the long
 buses. The ring is on Metal5 and TopMetal1, and the block contains no
 TopMetal2.
+
+Decoupling and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed after
+global routing and before the detailed routing, so that the router sees
+them. Each free row segment keeps at least a third of its sites, and at
+least nine, free at its east end for the hold cells of the ECO stage, and
+no decap is placed within 10 um and three rows of a cell on a clock trunk,
+where the trunks' antenna diodes need the room. The ECO stage removes only
+the fill cells.
+
+Spare-cell groups are spread over the logic channel in two staggered rows,
+so that every point of the channel has a group within about 150 um. Each
+group holds two inverters, a NAND2, a NOR2, a MUX2 and a buffer with their
+inputs on tie cells and their outputs open, and a scan flip-flop with
+reset of the domain around it. The flip-flop is clocked by a leaf of its
+domain's tree and stitched into that domain's chain, never at its end, so
+that it passes every scan, clock and setup check like any other register.
+A later change can then be made on Metal1 to Metal5 and their vias alone.
 
 Clock tree
 ~~~~~~~~~~
