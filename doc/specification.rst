@@ -825,7 +825,11 @@ Clock tree
 
 The core tree starts at the west pin. Every clock net above the leaf level
 is routed on Metal4 and Metal5 at double width and double spacing. Leaf
-clusters hold at most 8 sinks because of the library's fanout limit of 8.
+clusters hold at most 8 sinks because of the library's fanout limit of 8,
+and a clock net that the tree builder leaves with more loads is split. The
+branch and repeater buffers are ``sg13g2_buf_8``, with a repeater every
+200 um, and the leaf buffers ``sg13g2_buf_2``, which drew a third less tree
+power than ``sg13g2_buf_16`` branches at equal skew and slew.
 Core skew over every sink, macro clock pins included, stays within 0.6 ns,
 and clock transition within 0.4 ns at every corner. ``hclk`` and
 ``aud_clk`` get small local trees under the same rules.
