@@ -182,9 +182,35 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC 0, LVS clean; clock-layer report 0 segments
      - 663,350
+   * - r10
+     - 10 buses, commit 72737dd (release 1.0) from a clean checkout, with the windowed power of the locked limits
+     - final layout, views, whole sign-off
+     - +0.778 (sign-off)
+     - 0
+     - +0.078 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; power 58.25 mW over the workload's frames; record failed on the new window only
+     - 663,350
+   * - trial-1
+     - commit b387989: the RTL with 125 clock gates (27,813 cells) and the ``buf_8`` tree of trial tree-9
+     - final layout, views, whole sign-off
+     - +0.836 (sign-off)
+     - 0
+     - +0.071 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; electrical failed (4 clock roots at fanout 16); power 53.41 mW
+     - 667,160
 
 Records
 -------
+
+* *Clock tree power* (tree-base, tree-1 to tree-11, trial-1): the tree
+  builder's buffer choices by trial, the tree of ``buf_8`` branches and
+  ``buf_2`` leaves, the fanout split and the weaker-leaf trial that broke
+  skew.
+
+* *Power of release 1.0 over the workload* (r10): the windowed power by
+  cell class and by unit.
 
 * *Clock trunks below Metal4* (layers-1, layers-2, trunks-1 to trunks-3):
   the causes of the failing clock-layer report, the re-route step that was
