@@ -8,9 +8,9 @@ connects its signals on Metal3 at the two short edges. The ports and
 registers are described in *Dockage-WTO interface* and the behaviour in
 *Dockage-WTO specification*.
 
-Every figure in these notes comes from run release-4, the layout of
-release 1.0, on which the sign-off command passed, unless another run is
-named. Tables that
+Every figure in these notes comes from run release-5, the layout of
+release 1.1, unless another run is named. The sign-off command passed every
+check on it but the power goal (see *Known limits*). Tables that
 a script wrote name the script.
 
 Hand-off views
@@ -58,7 +58,7 @@ Metal3 shape at the edge, on a 2.52 um pitch, centred on the logic channel
 between the SRAM rows.
 
 The table below was written by ``scripts/views_pins.tcl`` from the final
-database of release-4. Positions are pin centres, measured along the edge
+database of release-5. Positions are pin centres, measured along the edge
 from the south-west corner.
 
 ====  ==================  =========  ======  =====  =========  =======  ===========
@@ -107,7 +107,7 @@ corner and 1.32 V at the fast one). The SRAM arrays (``VDDARRAY!``) are on
 VDD. The block's supply pins are its TopMetal1 stripes, which run north to
 south over the whole core, and the TopMetal1 sides of its ring. The chip
 connects its TopMetal2 straps to them with TopVia2. The table below was
-written by ``scripts/views_pins.tcl`` from the final database of release-4.
+written by ``scripts/views_pins.tcl`` from the final database of release-5.
 
 ===  =========  ==========  ======  ==========  ===========  =========  ===========  =========
 net  layer      width (um)  shapes  pitch (um)  x from (um)  x to (um)  y from (um)  y to (um)
@@ -121,10 +121,18 @@ VSS  TopMetal1  5.00        2       -           13.16        4168.60    15.68   
 The 4 um rows are the stripes, with VDD and VSS alternating every 25.2 um.
 The 5 um rows are the west and east sides of the ring.
 
+The rows hold 75,191 decap cells (71,108 ``sg13g2_decap_8`` and 4,083
+``sg13g2_decap_4``), 2,595 pF between VDD and VSS, counted on the final
+database of release-5 by ``make check-decap``. Each cell's capacitance
+(35.46 fF and 17.92 fF) is from an AC analysis of the kit's SPICE models at
+the typical corner, 1.2 V and 27 C, since the Liberty files give decap
+cells none. Half of the free sites were left empty for the hold cells of a
+later ECO, and they hold fill.
+
 TopMetal2
 ~~~~~~~~~
 
-The block contains no TopMetal2 (release-4, ``make check-gds``), so
+The block contains no TopMetal2 (release-5, ``make check-gds``), so
 TopMetal2 over the whole block belongs to the chip. The chip's straps there
 are subject to the kit's rule TM2.bR like every other TopMetal2 line: 5 um
 between TopMetal2 lines where one is wider than 5 um and they run side by
@@ -137,17 +145,22 @@ The static drop limit is 3% per rail. The drops of the chip's grid and of
 the block's grid add, so the limit is shared between them.
 
 =====  =====================================  ==================================
-level  drop measured                          release-4
+level  drop measured                          release-5
 =====  =====================================  ==================================
-block  from its TopMetal1 pins to the cells   VDD 0.027%, VSS 0.034% at 39.65 mW
+block  from its TopMetal1 pins to the cells   VDD 0.028%, VSS 0.030% at 53.95 mW
 chip   from the pads to the block's pins      not measured by the block
 =====  =====================================  ==================================
 
 The block's figures are from its sign-off at the power of the sustained
-workload at the typical corner (39.65 mW, about 33 mA at 1.2 V). With them,
-2.973% on VDD and 2.966% on VSS of a 3% limit remain for the chip's grid up
-to the block's pins. The block was signed off against 3% of its own, which
-is the whole limit. When the chip gives the block a smaller share, that
+workload's frames at the typical corner (53.95 mW, about 45 mA at 1.2 V),
+taken from the bench's ``workload_from_ns`` to its ``workload_to_ns``.
+Release 1.0's notes gave 39.65 mW with 0.027% and 0.034%. Those were
+averaged over the whole bench run, reset and table loading included; over
+the frames alone release 1.0 draws 58.25 mW, with 0.031% on VDD and 0.035%
+on VSS (run r10, a clean rebuild of release 1.0). With release-5's figures,
+2.972% on VDD and 2.970% on VSS of a 3% limit remain for the chip's grid up
+to the block's pins. The block's sign-off checks 3% of its own, which is
+the whole limit. When the chip gives the block a smaller share, that
 share must become the block's limit and be checked by the block's sign-off.
 
 Clocks
@@ -157,7 +170,7 @@ The three clocks (``core_clk`` 100 MHz, ``hclk`` 50 MHz and ``aud_clk``
 12.288 MHz) are asynchronous to each other. Each enters at its own pin and
 has its own tree in the block, rooted at that pin. The table below was
 written by ``scripts/views_latency.tcl`` from the final database of
-release-4 with the view parasitics and the functional constraints. It gives
+release-5 with the view parasitics and the functional constraints. It gives
 the arrival of the rising edge at the clock pins of the registers and SRAMs
 (clock gates are part of the tree), from an ideal edge at the block's pin.
 The first three columns are without the derate and serve the balancing of
@@ -168,12 +181,12 @@ arcs carry the derate (see *Timing models*).
 ============  ======  =====  ========  =========  ========  ================  ================
 clock         corner  sinks  min (ns)  mean (ns)  max (ns)  min derated (ns)  max derated (ns)
 ============  ======  =====  ========  =========  ========  ================  ================
-``core_clk``  slow    4373   2.877     3.190      3.390     2.733             3.760
-``core_clk``  fast    4373   1.307     1.452      1.556     1.241             1.719
-``hclk``      slow    260    0.745     0.820      0.884     0.708             0.982
-``hclk``      fast    260    0.331     0.371      0.404     0.314             0.447
-``aud_clk``   slow    54     0.641     0.661      0.686     0.609             0.762
-``aud_clk``   fast    54     0.298     0.307      0.319     0.283             0.353
+``core_clk``  slow    4518   2.815     3.147      3.329     2.675             3.691
+``core_clk``  fast    4518   1.217     1.362      1.440     1.156             1.592
+``hclk``      slow    260    0.676     0.724      0.769     0.642             0.854
+``hclk``      fast    260    0.290     0.312      0.337     0.276             0.374
+``aud_clk``   slow    54     0.592     0.608      0.630     0.563             0.699
+``aud_clk``   fast    54     0.256     0.268      0.277     0.244             0.308
 ============  ======  =====  ========  =========  ========  ================  ================
 
 To balance a chip register that exchanges data with the block, the chip's
@@ -235,7 +248,7 @@ Reading the views back
 
 ``make check-views`` reads the abstract and the timing models in OpenROAD,
 and each mode's constraints in OpenSTA on the netlist and the parasitics at
-both corners. It fails on a warning or error in any session. On release-4
+both corners. It fails on a warning or error in any session. On release-5
 the pins of the LEF, of the models and of the netlist agreed by name and
 direction (149 signal pins, VDD and VSS as supplies), and the LEF size
 matched the die.
@@ -243,19 +256,20 @@ matched the die.
 =====  ======  ========================  ==================  =================
 mode   corner  unconstrained endpoints   worst setup (ns)    worst hold (ns)
 =====  ======  ========================  ==================  =================
-func   slow    0                         +0.595              +0.257
-func   fast    0                         +6.136              +0.046
-shift  slow    0                         +2.802              +0.257
-shift  fast    0                         +7.299              +0.046
+func   slow    0                         +0.940              +0.139
+func   fast    0                         +6.196              +0.050
+shift  slow    0                         +2.062              +0.139
+shift  fast    0                         +7.042              +0.050
 =====  ======  ========================  ==================  =================
 
 These slacks are those of the views in OpenSTA. The sign-off command gave
-+0.778 ns setup in the functional mode and +0.078 ns hold at fast for the
-same layout, so the views are the more pessimistic by up to 0.18 ns. The
++1.026 ns setup in the functional mode and +0.075 ns hold at fast for the
+same layout, so the views are the more pessimistic by up to 0.09 ns. The
 cause of the difference was not analysed. On release-1, OpenSTA also
 reported one fanout of 9 against the limit of 8, at ``place18531/X``,
 because it counts the antenna diodes on that net, which the sign-off
-command counts as capacitance only. Run r10 gave the same slacks.
+command counts as capacitance only. Run r10, a rebuild of release 1.0, gave
++0.595 and +0.046 ns in the functional mode.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -381,8 +395,8 @@ first cells inside the block (see *Known limits*).
 Test
 ----
 
-Every flip-flop is on one of ten scan chains, 4,678 flip-flops in all
-(release-4, ``make check-scan``). Chains stay within one clock domain.
+Every flip-flop is on one of ten scan chains, 4,823 flip-flops in all,
+the 44 spare flip-flops among them (release-5, ``make check-scan``). Chains stay within one clock domain.
 
 ======  ============  ===================================
 chains  clock         ports
@@ -444,9 +458,8 @@ stitched into its domain's chain like any other flip-flop, but never as the
 last one, and it is not dont_touch, because the tree builder stops on a
 dont_touch sink. A change that uses it keeps ``SCD``, ``SCE`` and the
 ``Q`` to the next flip-flop of the chain, and reconnects ``D``, ``RESET_B``
-and further loads of ``Q``. With the spares the ten chains hold 4,722
-flip-flops in the trial placement, all of which shift in
-``make check-scan``.
+and further loads of ``Q``. With the spares the ten chains hold 4,823
+flip-flops in release-5, all of which shift in ``make check-scan``.
 
 The groups stand in two staggered rows, one along the table row's keep-outs
 and one along the south keep-outs, each 123.0 um from its edge, with 168.3 um
@@ -457,73 +470,77 @@ pocket and the shelf over ``u_delay`` still leave a channel point beyond
 150 um, the script adds a group at that point, moved inwards. Once
 legalized, every channel point lies within 160 um of a group's centre, which
 ``make check-floorplan`` holds together with the groups' cells and ties, and
-the flip-flops' clock, state, reset and chains. The trial placement behind
-the table below reached 154.4 um.
+the flip-flops' clock, state, reset and chains. Release-5 reached 155.0 um.
 
 The table was written by ``scripts/spare_list.tcl`` (``ODB=... openroad
--no_init -exit scripts/spare_list.tcl``) from the clock-tree database of the
-spare-cell trial built on release 1.0's floorplan and power grid. The place
+-no_init -exit scripts/spare_list.tcl``) from the final database of
+release-5. The place
 counts the flip-flops from ``scan_in``, and x and y give the flip-flop's lower
 left corner.
 
 =====  =========  =========  ============  =====  ============
 group  x (um)     y (um)     domain        chain  place
 =====  =========  =========  ============  =====  ============
-00        525.12     412.02  ``core_clk``  3      13 of 551
-01        549.12     275.94  ``core_clk``  1      1 of 551
-02        571.68     548.10  ``core_clk``  6      550 of 551
-03        656.16     275.94  ``core_clk``  1      2 of 551
-04        740.16     548.10  ``core_clk``  6      549 of 551
-05        824.16     275.94  ``core_clk``  1      15 of 551
-06        908.64     548.10  ``core_clk``  6      529 of 551
-07        992.64     275.94  ``core_clk``  1      29 of 551
-08       1076.64     548.10  ``core_clk``  6      503 of 551
-09       1161.12     272.16  ``core_clk``  1      49 of 551
-10       1241.76     548.10  ``core_clk``  6      483 of 551
-11       1257.60     230.58  ``core_clk``  1      467 of 551
-12       1329.60     294.84  ``core_clk``  2      451 of 551
-13       1413.60     548.10  ``core_clk``  6      451 of 551
-14       1497.60     291.06  ``core_clk``  2      448 of 551
-15       1582.08     551.88  ``core_clk``  6      431 of 551
-16       1666.08     291.06  ``core_clk``  2      427 of 551
-17       1750.08     548.10  ``core_clk``  6      411 of 551
-18       1834.56     291.06  ``core_clk``  2      405 of 551
-19       1918.56     548.10  ``core_clk``  6      408 of 551
-20       2002.56     287.28  ``core_clk``  2      380 of 551
-21       2067.84     226.80  ``core_clk``  1      356 of 551
-22       2087.04     548.10  ``core_clk``  6      401 of 551
-23       2171.04     275.94  ``core_clk``  1      197 of 551
-24       2255.04     548.10  ``core_clk``  6      398 of 551
-25       2339.52     275.94  ``core_clk``  1      198 of 551
-26       2423.52     548.10  ``core_clk``  6      387 of 551
-27       2507.52     275.94  ``core_clk``  1      218 of 551
-28       2592.00     548.10  ``core_clk``  6      365 of 551
-29       2676.00     275.94  ``core_clk``  1      242 of 551
-30       2760.00     548.10  ``core_clk``  6      345 of 551
-31       2844.48     154.98  ``core_clk``  0      354 of 551
-32       2907.84     347.76  ``core_clk``  2      250 of 551
-33       2928.48     548.10  ``core_clk``  6      344 of 551
-34       3012.96     147.42  ``core_clk``  0      289 of 551
-35       3096.96     548.10  ``core_clk``  6      337 of 551
-36       3167.52     347.76  ``core_clk``  2      269 of 551
-37       3180.96     147.42  ``core_clk``  0      276 of 551
-38       3265.44     551.88  ``core_clk``  6      325 of 551
-39       3349.44     487.62  ``core_clk``  5      313 of 551
-40       3433.44     544.32  ``core_clk``  6      299 of 551
-41       3517.92     491.40  ``core_clk``  5      288 of 551
-42       3601.92     548.10  ``core_clk``  6      279 of 551
-43       3624.48     491.40  ``core_clk``  5      276 of 551
+00        525.12     412.02  ``core_clk``  3      27 of 564
+01        549.12     275.94  ``core_clk``  1      20 of 564
+02        571.68     548.10  ``core_clk``  6      552 of 564
+03        656.16     275.94  ``core_clk``  1      36 of 564
+04        740.16     548.10  ``core_clk``  6      540 of 564
+05        824.16     275.94  ``core_clk``  1      47 of 564
+06        908.64     548.10  ``core_clk``  6      539 of 564
+07        992.64     272.16  ``core_clk``  1      74 of 564
+08       1076.64     548.10  ``core_clk``  6      517 of 564
+09       1161.12     275.94  ``core_clk``  1      100 of 564
+10       1245.12     548.10  ``core_clk``  6      494 of 564
+11       1257.60     226.80  ``core_clk``  0      73 of 564
+12       1329.60     291.06  ``core_clk``  1      111 of 564
+13       1413.60     544.32  ``core_clk``  6      471 of 564
+14       1497.60     291.06  ``core_clk``  1      112 of 564
+15       1582.08     548.10  ``core_clk``  6      448 of 564
+16       1666.08     291.06  ``core_clk``  1      119 of 564
+17       1750.08     548.10  ``core_clk``  6      445 of 564
+18       1834.56     291.06  ``core_clk``  1      120 of 564
+19       1918.56     548.10  ``core_clk``  6      423 of 564
+20       2002.56     291.06  ``core_clk``  1      144 of 564
+21       2067.84     226.80  ``core_clk``  0      183 of 564
+22       2087.04     548.10  ``core_clk``  6      412 of 564
+23       2171.04     275.94  ``core_clk``  1      163 of 564
+24       2255.04     548.10  ``core_clk``  6      393 of 564
+25       2339.52     275.94  ``core_clk``  1      164 of 564
+26       2423.52     551.88  ``core_clk``  6      386 of 564
+27       2507.52     272.16  ``core_clk``  1      192 of 564
+28       2592.00     548.10  ``core_clk``  6      364 of 564
+29       2676.00     275.94  ``core_clk``  1      215 of 564
+30       2760.00     548.10  ``core_clk``  6      349 of 564
+31       2844.48     154.98  ``core_clk``  0      338 of 564
+32       2907.84     347.76  ``core_clk``  2      238 of 563
+33       2928.48     548.10  ``core_clk``  6      348 of 564
+34       3012.96     147.42  ``core_clk``  0      294 of 564
+35       3096.96     548.10  ``core_clk``  6      347 of 564
+36       3167.52     347.76  ``core_clk``  2      247 of 563
+37       3180.96     147.42  ``core_clk``  0      283 of 564
+38       3265.44     548.10  ``core_clk``  6      333 of 564
+39       3349.44     487.62  ``core_clk``  5      333 of 563
+40       3433.44     548.10  ``core_clk``  6      325 of 564
+41       3517.92     491.40  ``core_clk``  5      315 of 563
+42       3601.92     551.88  ``core_clk``  6      298 of 564
+43       3624.48     491.40  ``core_clk``  5      300 of 563
 =====  =========  =========  ============  =====  ============
 
 Known limits
 ------------
 
-The clock-trunk report of release-4 passes: every one of the 710 clock
-trunk nets lies on Metal4 and Metal5 at double width, with no wire below
-Metal4 (``clock_trunks.rpt``, ``make check-clock-layers``). Double spacing
-is kept by the router and not measured by a check of the block's own.
+The power of release 1.1 over the workload's frames, 53.95 mW, misses the
+goal of at most 49.5 mW and stands open in the block's pending list. The
+chip's power budget must use the measured figure.
 
-The equivalence check of release-4 passed, but 184 of its 16,350 compare
+The clock-trunk report of release-5 passes: every one of the 831 clock
+trunk nets lies on Metal4 and Metal5 at double width, with no wire below
+Metal4 (``clock_trunks.rpt``, ``make check-clock-layers``), and at least
+twice the minimum spacing from every other net outside pin access
+(``make check-clock-spacing``, nearest 0.422 um).
+
+The equivalence check of release-5 passed, but 185 of its 16,651 compare
 points, in the decimator's multipliers, rest on 20,000 random cycles rather
 than on a proof.
 
@@ -550,7 +567,7 @@ reached only at their outer edge.
 Figures of a new layout
 -----------------------
 
-The tables of these notes belong to release-4. From a new final layout,
+The tables of these notes belong to release-5. From a new final layout,
 ``make views integration-tables`` writes the pin, supply and insertion-delay
 tables again, ``make check-views`` the read-back and the comparison with
 flat timing, and ``make check-clock-layers`` the clock-trunk count. The

@@ -200,9 +200,24 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC 0, LVS clean; electrical failed (4 clock roots at fanout 16); power 53.41 mW
      - 667,160
+   * - release-5
+     - commit 1f29c09 from a clean checkout beside the locked limits: 125 clock gates (27,813 cells), ``buf_8`` tree, spare cells, decap
+     - final layout, views, whole sign-off
+     - +1.026 (sign-off)
+     - 0
+     - +0.075 fast (sign-off); +0.050 fast (views)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; goals failed on power alone (53.95 mW against 49.5)
+     - 674,403
 
 Records
 -------
+
+* *Release 1.1 sign-off* (release-5): every check but the power goal
+  passed, with every own check and the read-back of the views.
+
+* *Power of release 1.1 over the workload* (release-5): the windowed power
+  by class and unit against release 1.0's.
 
 * *Clock tree power* (tree-base, tree-1 to tree-11, trial-1): the tree
   builder's buffer choices by trial, the tree of ``buf_8`` branches and

@@ -566,12 +566,19 @@ def render(runs):
     before, after = runs
     totals = (before['total_mw'], after['total_mw'])
     names = (before['label'], after['label'])
-    merged = collections.OrderedDict()
+    # a class row only the later run has goes after its predecessor there
+    merged = {}
+    order = []
     for side, run in enumerate(runs):
+        previous = None
         for key, title, count, power, each in class_lines(run):
-            merged.setdefault(key, [title, None, None])[side + 1] = (count, power, each)
+            if key not in merged:
+                merged[key] = [title, None, None]
+                order.insert(order.index(previous) + 1 if previous in order else len(order), key)
+            merged[key][side + 1] = (count, power, each)
+            previous = key
     rows = []
-    for title, *sides in merged.values():
+    for title, *sides in (merged[key] for key in order):
         line = [title]
         for side, entry in enumerate(sides):
             count, power, each = entry if entry else (0, 0.0, None)
