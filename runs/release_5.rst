@@ -79,4 +79,21 @@ out. The power record is ``runs/power_1_1.rst``.
 The release bars
 ----------------
 
-RELEASE_BARS
+``signoff run signoff/dockage_wto.toml --release -j 8 --out
+build/signoff_release`` was then run on the same build, with the clone at
+1f29c09 and the ``runs/signoff.csv`` that the whole run had written. It took
+19 minutes and gave SIGNOFF FAIL on the power goal alone, since the release
+bars allow nothing open::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1162 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail power_mw: 53.95 (at most 49.5)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL dockage_wto (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+The whole run's DRC had run the kit's extra rules too (3612 s), and they
+passed there. Neither run was repeated with the pending row that lists the
+power goal; with it, the release bars still fail, because they allow no
+open item.

@@ -12,70 +12,118 @@ two pages of voice parameters, the phases and the decimator's delay lines.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of run release-4, drawn by
+The picture is the routed design of run release-5, drawn by
 `make route-image` (table SRAMs along the north edge, parameter, phase and
 delay-line SRAMs along the south edge, the logic in the channel between
 them).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off by run release-4: a whole `make signoff` from a
-clean checkout of commit 72594db beside the locked limits (record in
-`runs/release_4.rst`, figures in `runs/signoff.csv`). The commits after
-72594db add the abstract route test (`make check-abstract`) and documents,
-and change no stage of `make` or `make signoff`. The sign-off command
-gave **SIGNOFF PASS** and every check of the project's own passed, the
-clock-layer report among them, so the block is signed off at its targets.
-`signoff run signoff/dockage_wto.toml --release` on the same build gave
-**SIGNOFF PASS** as well (30 passed, the record check among them). Every
-figure below comes from release-4. This is one flat level, so its own
-timing is the flat timing.
+Release 1.1 is the same block as release 1.0 (function, outline, pins and
+modes) with less power, spare cells, decoupling, and timing models that
+bound the flat timing. Its figures come from run release-5: a whole
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+1f29c09 beside the locked limits, with `THREADS=8` (record in
+`runs/release_5.rst`, figures in `runs/signoff.csv`). The sign-off
+command gave **SIGNOFF FAIL** with 28 checks passed and one failed: the
+goal of at most 49.5 mW of power over the workload's frames, which release-5
+missed at 53.95 mW. Every other check of the command and every check of the
+project's own passed. `signoff run signoff/dockage_wto.toml --release` on
+the same build gave **SIGNOFF FAIL** as well (29 passed, the record check
+among them; failed: goals). **Release 1.1 is therefore not signed off**:
+the power goal stands open in `signoff/pending` with its reason, and every
+other target of release 1.0 is kept. The commits after 1f29c09 add records
+and documents, the pending row and a fix to the row order of the power
+breakdown's comparison table, and change no stage of `make` or
+`make signoff`.
+
+| change against release 1.0 | why | where |
+| --- | --- | --- |
+| power and static IR drop taken over the sustained workload's frames only | the locked limits; release 1.0's 39.65 mW included reset and table loading | `runs/power_1_0.rst` |
+| finer clock gating in the lane, the decimator and the configuration unit (125 clock gates, 63 before) | registers clocked in cycles in which they load nothing | *RTL freeze* below |
+| clock tree of `buf_8` branches with a repeater every 200 um and `buf_2` leaves, in place of `buf_16` | 60% of the tree's power was in `buf_16` branches and delay buffers | `runs/clock_power.rst` |
+| clock nets over the fanout limit of 8 split after the tree is built | four gated roots had 16 loads (trial-1) | `flow/cts.tcl` |
+| decap before detailed routing, kept by the ECO stage | decoupling in the rows | `make check-decap` |
+| 44 spare-cell groups over the logic channel, each flop a scan flop in its domain's chain | metal-only changes after release | `make check-floorplan`, integration notes |
+| early and late timing models per mode and corner, with the derate | the 1.0 models favoured the chip by up to 0.51 ns | `make check-views` |
+| own check of the trunks' double spacing | no check measured it in 1.0 | `make check-clock-spacing` |
+| utilization check on the frozen die and core with a 52.5% ceiling | power recovery removes cell area at a frozen outline | `make check-utilization` |
+
+Release 1.0 stays buildable: `git checkout 72737dd` and `make signoff`
+rebuild it (run r10 did so, with the same figures as release-4). Under the
+present locked limits its record check then fails on power alone, because
+the window changed its power from 39.65 to 58.25 mW.
+
+Every figure below comes from release-5, unless it names another run.
+This is one flat level, so its own timing is the flat timing.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | func +0.778 ns, shift +2.892 ns; typical +4.356 ns, fast +6.216 ns | sign-off slack |
-| hold, slow and fast | met in both modes | slow +0.297 ns, fast +0.078 ns (func and shift) | sign-off slack |
-| core clock skew | at most 0.6 ns over every sink, SRAM clock pins included | 0.518 ns slow, 0.240 ns fast, both modes | `make check-clocks` |
-| clock slew | at most 0.4 ns at every tree pin | 0.205 ns slow, 0.128 ns fast (8,067 pins); 82 ps at typical in sign-off | `make check-clocks`, sign-off clocks |
-| clock trunks | every clock net above the leaves on Metal4 and Metal5 at double width and double spacing | all 710 trunk nets: 0 segments below Metal4, 28,362 um on Metal4 and 65,472 um on Metal5, every one at double width | `make check-clock-layers` |
-| data slew | 0.8 ns | 0 pins over; worst 0.524 ns at an SRAM address pin (its own limit 0.595 ns) | sign-off electrical |
+| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | func +1.026 ns, shift +2.159 ns; typical +4.536 ns, fast +6.239 ns | sign-off slack |
+| hold, slow and fast | met in both modes | slow +0.187 ns, fast +0.075 ns (func and shift) | sign-off slack |
+| core clock skew | at most 0.6 ns over every sink, SRAM clock pins included | 0.527 ns slow, 0.218 ns fast, both modes (4,518 sinks) | `make check-clocks` |
+| clock slew | at most 0.4 ns at every tree pin | 0.223 ns slow, 0.123 ns fast (8,894 pins); 138 ps at typical in sign-off | `make check-clocks`, sign-off clocks |
+| fanout | at most 8 on every net, clock nets included | 0 pins over | sign-off electrical |
+| clock trunks | every clock net above the leaves on Metal4 and Metal5 at double width and double spacing | all 831 trunk nets: 0 segments below Metal4, every one at double width; nearest other net 0.422 um against 0.42 um required | `make check-clock-layers`, `make check-clock-spacing` |
+| data slew | 0.8 ns | 0 pins over | sign-off electrical |
+| power | at most 49.5 mW over the workload's frames, typical corner (15% below release 1.0) | **53.95 mW, missed** (release 1.0: 58.25 mW in run r10; 39.65 mW was over the whole bench run) | sign-off power, goals |
+| static IR drop | 3% per rail, fed from the TopMetal1 pins, at the windowed power | VDD 0.028%, VSS 0.030% at 53.95 mW (release 1.0: 0.031%, 0.035% in run r10) | sign-off ir |
 | frame interval | at most 2,048 cycles | 2,048 (`bench_frame_cycles`) | sign-off bench |
-| planned size | about 30,000 logic cells | 27,453 logic cells (sign-off `synth_cells`); 40,137 cells placed and routed | sign-off size, `make check-utilization` |
-| outline | exactly 4:1, 52% utilization, die area at most 4,372,200 um2 | die 4181.94 x 1045.49 um (4,372,156 um2), core 4141.44 x 994.14 um; 52.02% | `make check-utilization`, sign-off goals |
-| static IR drop | 3% per rail, fed from the TopMetal1 pins | VDD 0.027%, VSS 0.034% at 39.65 mW (workload, typical) | sign-off ir, power |
+| planned size | about 30,000 logic cells | 27,813 logic cells (sign-off `synth_cells`); 41,828 cells placed and routed, decap and fill aside | sign-off size |
+| outline | frozen at RTL freeze: die 4181.94 x 1045.49 um, core 4141.44 x 994.14 um, sized at 52% utilization; die area at most 4,372,200 um2 | the frozen die and core (4,372,156 um2); utilization 52.29%, within the 52.5% ceiling | `make check-utilization`, sign-off goals |
+| decoupling | decap placed before detailed routing and kept by the ECO stage | 75,191 cells, 2,595 pF; 49.6% of the free sites left for ECO hold cells | `make check-decap` |
+| spare cells | a group within about 150 um of every point of the logic channel | 44 groups of 2 inverters, NAND2, NOR2, MUX2, buffer and scan flop; every channel point within 155.0 um of one after legalization (148.6 um as laid out) | `make check-floorplan` |
 | DRC, LVS, antennas | clean, no waiver | 0 markers (3 of 3), 13 of 13, 1 of 1 | sign-off drc, lvs, antenna |
 | TopMetal2 | none in the block | no shape, TM2.bR 0 markers | `make check-gds` |
-| scan | every flop in a chain, chains by domain | 10 chains, 4,678 flops, all shift | `make check-scan` |
+| scan | every flop in a chain, chains by domain | 10 chains, 4,823 flops (44 spare flops among them), all shift | `make check-scan` |
 | reset | no unknown control output after reset | 0 unknown in 30 samples | `make check-reset` |
 | structure, crossings, equivalence | pass | 7 of 7, 11 of 11, 6 of 6 | sign-off |
 | gate-level simulation | every run from random starts | 24 of 24 (12 runs each on the synthesized and the final netlist) | sign-off gatesim |
 | bench | every run passes | sign-off bench 17 of 17 | sign-off bench |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | lines 99.9%, branches 98.7%; 29 of 30 and 18 of 20 caught | sign-off coverage, mutants |
-| hand-off views | GDS, LEF, Liberty and SPEF at slow and fast, netlist, SDC of both modes, clock-trunk report | all built and read back | `make views`, `make check-views` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | lines 99.9%, branches 98.7%; 29 of 30 and 17 of 20 caught | sign-off coverage, mutants |
+| hand-off views | GDS, LEF, Liberty early and late per mode and corner, SPEF at slow and fast, netlist, SDC of both modes, clock-trunk report; no model arc more than 5 ps in the chip's favour | all built and read back; 5,798 arcs of 12 models (8 models and 4 chip-top pairs) at 0.000 ns from flat timing, none in the chip's favour | `make views`, `make check-views` |
 
 ## Closed and open
 
-Closed in release-4: setup and hold at the slow and fast aged corners in
-both modes, skew, clock and data slew, every clock trunk on Metal4 and
-Metal5 at double width, static IR drop, DRC and LVS without waiver,
-utilization on the frozen outline, no TopMetal2, and the read-back of the
-views. `signoff/pending` lists nothing.
+Closed in release-5, the checks that passed: setup and hold at the slow and
+fast aged corners in both modes, skew, clock and data slew, fanout 8 on
+every net with the clock nets, every clock trunk on Metal4 and Metal5 at
+double width and double spacing (the spacing now measured by
+`make check-clock-spacing`), static IR drop, DRC and LVS without waiver
+with the decap and the spare cells in the layout, the frame interval of
+2,048 cycles, the frozen outline, no TopMetal2, and timing models that no
+arc lets favour the chip by more than 5 ps.
+
+Open, in `signoff/pending`:
+
+* Power: 53.95 mW over the workload's frames against the goal of at most
+  49.5 mW, 4.30 mW down from release 1.0's 58.25 mW. The SRAMs draw
+  24.26 mW and every SRAM access in the window is used. Three attempts are
+  recorded: the `buf_8` tree, the finer clock gating, and weaker leaves
+  under the gates, which broke the 0.6 ns skew limit (`runs/clock_power.rst`,
+  `runs/power_1_1.rst`). What stays over the goal lies in the trees below
+  the 62 new clock gates, whose leaves the tree builder takes from its tree
+  buffer, and in the lane's data-path registers, which load in 94% of the
+  cycles.
 
 Known limits, none of them a failed check:
 
-* The equivalence check passed with a note that 184 of 16,350 compare
+* The equivalence check passed with a note that 185 of its 16,651 compare
   points (in the decimator's multipliers) rest on 20,000 random cycles, not
   on a proof.
-* The timing models (`build/views/*.lib`) carry no derate and are written
-  for the functional mode only. They favour the chip by up to 0.40 ns (AHB
-  input setup) at the slow corner against flat timing with the derate
-  (`make check-views`), and the integration notes give the margins to hold
-  back.
-* Double spacing of the trunks is kept by the router (the trunk rule among
-  the trunks, and held shapes grown by the rule's extra spacing against the
-  signal nets); no check of the project's own measures it.
-* The fast-corner hold margin, +0.078 ns at a table SRAM address input,
-  is the thinnest of the design.
+* The timing models are exact at the input edges that the sign-off drivers
+  give. With every input transition doubled, flat timing gave latest
+  outputs up to 52 ps later and hold up to 37 ps larger than the models at
+  slow (run r10); the integration notes give the margin.
+* Mutants: 3 of 20 in the control logic survive (`|valid` stuck at 0 in
+  the logic of `u_lane.busy`, and the resets of `u_config.target_delay` and
+  `u_config.param_lo_en` removed), and 1 of 30 over the whole RTL (the reset
+  of the audio synchronizer `u_outbuf.u_aud_sync.stage`). The check passes
+  its bars, and since the bench is locked in this release, the survivors
+  stand as listed weaknesses without a better test.
+* The spare flip-flops take `core_clk` in every group, since every group
+  lies in an area of mostly `core_clk` registers; no spare sits outside the
+  logic channel, west or east of the table row.
 
 ## RTL freeze
 
@@ -115,7 +163,7 @@ frozen RTL in the same flow.
 | `tests/cases/` | data cases generated by `model/make_cases.py` |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, and `dockage_wto.sdc` for the flow |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage (routing in four sessions), and the make fragments |
-| `scripts/` | the project's own checks (floorplan, scan shift, reset, clocks, clock layers, GDS, utilization) and the read-back of the views |
+| `scripts/` | the project's own checks (floorplan and spares, scan shift, reset, clocks, clock layers and spacing, GDS, utilization, decap), the read-back of the views, the power breakdown and the clock-tree power estimate |
 | `signoff/` | sign-off configuration, the locked limits, pending items |
 | `runs/` | run table, run records and layout pictures |
 
@@ -131,8 +179,9 @@ unconstrained endpoints, constraints that match nothing, illegal macros and
 loose supply pins (`make check-place`), the four-state reset simulation
 (`make check-reset`), a scan shift through every chain of the placed
 netlist (`make check-scan`), `signoff run --early` on the placed database,
-and the floorplan and scan check (`make check-floorplan`). It took 14
-minutes on a clean clone of commit 2eb679c with an empty home directory.
+and the floorplan, spare-cell and scan check (`make check-floorplan`). It
+took 13 minutes (7 passed, 0 failed) on a clean clone of commit 1f29c09
+with an empty home directory.
 
 `make` builds the data cases, the netlist, the layout through the ECO stage,
 fill and GDS (`build/final/`) and the hand-off views (`build/views/`). The
@@ -142,10 +191,13 @@ notches beside the trunks' pin stacks, and the signal nets around the held
 trunks. `make signoff` does the same and then runs the sign-off command, the
 project's own checks (`make checks`), the read-back of the views
 (`make check-views`) and the tables of the integration notes
-(`make integration-tables`); from a clean checkout it took 79
-minutes on 15 cores in run release-4. OpenROAD runs with `THREADS` threads
-(4 unless set; release-4 used 8), and a stage reruns only when the content
-of its inputs changes.
+(`make integration-tables`); from a clean checkout it took 139 minutes on
+15 cores in run release-5, beside two other runs. OpenROAD runs with
+`THREADS` threads (4 unless set; release-5 used 8), and a stage reruns only
+when the content of its inputs changes. `make power-breakdown` splits the
+sign-off command's windowed power by cell class and unit, and
+`make check-views-test` and `make check-clock-spacing-intruder` show the
+model comparison and the spacing check failing on bad inputs.
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), Yosys with `read_slang`, OpenROAD and
