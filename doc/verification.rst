@@ -239,8 +239,10 @@ the activity for power.
 Mutants
 -------
 
-Three mutants drawn by the mutants check survive the bench. None of them
-changes a port in any cycle of a legal stimulus.
+Four mutants drawn by the mutants check survive the bench in run
+release-5 (three in release-4). None of them changes a port in any cycle of
+a legal stimulus, by the reasons below, which rest on reading the RTL and
+not on a proof. The bench is locked, so no test was added for them.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,11 @@ changes a port in any cycle of a legal stimulus.
        register clears at the first ``core_clk`` edge in reset. Until then
        it can make one read of the low parameter SRAM at address 0, whose
        data no later access uses.
+   * - ``u_config.target_delay`` not reset
+     - It is loaded on the clock gate of the command targets with every
+       accepted command, and read only with ``issue`` or with the returned
+       read of that command, so its value before the first command is
+       never used. The gate on the targets was added in release 1.1.
    * - ``u_outbuf.u_aud_sync`` not reset
      - The core clears ``handover`` within three ``core_clk`` cycles of
        ``aud_rst_n`` falling, and the three stages have shifted in zeros
