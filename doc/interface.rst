@@ -80,9 +80,9 @@ read in the hclk domain and never wait.
 ==========  ==================  ======  ===========  ===================================
 offset      register            access  reset        content
 ==========  ==================  ======  ===========  ===================================
-0x0000      ``ID``              RO      0x5754_4F01  block identifier
+0x0000      ``ID``              RO      0x5754_4F02  block identifier, bits 7:0 the revision
 0x0004      ``FABRIC_STATUS``   RO      see below    hclk-side status
-0x0010      ``CTRL``            RW      0            bit 0 ``STOP``
+0x0010      ``CTRL``            RW      0            bit 0 ``STOP``, bit 1 ``DED_STOP``
 0x0014      ``STATUS``          RO      0            core status
 0x0018      ``COMMIT``          WO      none         any write commits pending voices
 0x001C      ``TABLE_VALID``     RW      0            bit 0 set 0, bit 1 set 1
@@ -105,6 +105,9 @@ offset      register            access  reset        content
 Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 ``VOICE`` with ``v`` above 119 and ``PHASE`` beyond ``a`` = 255.
 
+This is release 1.2. Release 1.1 differs only in ``ID``, which reads
+0x5754_4F01, and in ``CTRL`` bit 1, which is not stored and reads 0.
+
 ``FABRIC_STATUS``
    Bit 0 ``CORE_RESET`` is 1 while the core is in reset as seen in the hclk
    domain. Bits 3:1 hold the number of entries in the write FIFO (0 to 4),
@@ -112,7 +115,16 @@ Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 
 ``CTRL``
    Bit 0 ``STOP``: while 1, no new frame starts. A frame in progress
-   finishes, and accepted requests stay queued. Other bits read 0.
+   finishes, and accepted requests stay queued.
+
+   Bit 1 ``DED_STOP``: while 1, every core cycle in which the lane counts a
+   double error in a table word sets ``STOP``, also when ``DED_COUNT`` is
+   saturated or cleared in that cycle. A frame that was already decided
+   when the error is counted still runs, as the specification gives in
+   *Frames, ticks and slots*. ``STOP`` then stays 1 until software writes
+   it to 0.
+
+   Both bits are cleared by core reset. Bits 31:2 read 0.
 
 ``STATUS``
    Bit 0 ``FRAME_ACTIVE``: the lane is running a frame or still has a voice
@@ -206,6 +218,8 @@ Where requests meet
      - served in a free cycle; the result is meaningful only while the decimator is idle
    * - counter write and a count in the same cycle
      - the counter is cleared and that count is lost
+   * - ``CTRL`` write and a double error
+     - the write crosses the FIFO's three-stage synchronizer, so the order at the ports is free. Inside the core, a double error counted in the cycle in which the write takes effect wins while ``DED_STOP`` was 1 before the write, so ``STOP`` ends at 1 and ``DED_STOP`` takes the written value
    * - ``COMMIT`` and a tick boundary
      - flips at the first boundary after the commit is taken from the FIFO; which tick that is depends on the crossing, so the order is free
    * - ``aud_req`` and the handover of a frame

@@ -50,8 +50,27 @@ so each dump holds exactly the 120 contributions of one tick.
 Between frames the lane is idle and clock-gated. A frame starts when all of
 the following hold: a request is queued, ``CTRL.STOP`` is 0, the clear that
 follows core reset is done, and the output buffer half that the frame's result will use is free (see
-*Frame requests and the output stream*). Frames whose requests are queued in
-time run back to back, so each takes exactly 2,048 cycles.
+*Frame requests and the output stream*). The next frame is decided in the
+cycle in which the running frame issues its last voice (voice 119 of tick
+15). Frames whose requests are queued in time run back to back, so each
+takes exactly 2,048 cycles.
+
+``CTRL.STOP`` is set by software, or by the lane while ``CTRL.DED_STOP`` is 1
+and a table word read has a double error. It never ends a frame in progress,
+and accepted requests stay queued until software clears it. A double error
+in a table word of the voice issued in cycle ``I`` is counted in cycle
+``I + 12``, and ``STOP`` is 1 from cycle ``I + 13``. It therefore prevents
+every start decided in cycle ``I + 13`` or later, while a start decided
+earlier goes ahead. With the next request already queued, this means:
+
+* a double error in tick 0 to 14, or in voices 0 to 106 of tick 15, stops
+  the next frame;
+* a double error in voices 107 to 119 of tick 15 is counted after the next
+  frame has been decided, so that frame runs in full. If it reads the same
+  word it sets ``STOP`` again, and the frame after it does not start.
+
+Software then reads ``DED_ADDRESS``, rewrites the word and clears ``STOP``.
+Release 1.1 has no ``DED_STOP``, and its ``CTRL`` bit 1 reads 0.
 
 The lane
 --------
@@ -280,8 +299,10 @@ and counted in ``SEC_COUNT``. A double error is counted in ``DED_COUNT``,
 its location is recorded in ``DED_ADDRESS``, and the voice contributes 0 in
 that tick. The even word is checked ahead of the odd word, so when both
 words of one voice have double errors the odd word's location is recorded.
-Both counters saturate at 65,535. Table reads by the access engine are raw
-and are not checked.
+Both counters saturate at 65,535. While ``CTRL.DED_STOP`` is 1, a double
+error also sets ``CTRL.STOP`` (see *Frames, ticks and slots*), even when
+``DED_COUNT`` is saturated or cleared in that cycle. Table reads by the
+access engine are raw and are not checked.
 
 Table sets
 ~~~~~~~~~~
