@@ -4,7 +4,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all cases synth signoff ci clean check-place FORCE
 
-all: cases synth layout views
+all: cases synth layout views eco-synth eco-views
 
 # a stage's stamp holds a hash of its input files and settings and is rewritten
 # only when that hash changes, so that a stage reruns on a change of content and
@@ -41,6 +41,9 @@ synth: $(SYNTH_NETLIST)
 -include flow/checks.mk
 -include flow/views.mk
 
+# release 1.2, a metal-only change on the release 1.1 database
+include flow/eco.mk
+
 # the placed design: constraints that match nothing, unconstrained endpoints,
 # illegal macros and loose supply pins fail
 check-place: $(PLACE_ODB)
@@ -48,27 +51,43 @@ check-place: $(PLACE_ODB)
 	  status=$$?; grep -E "FAIL|PASS" $(BUILD_DIR)/place/checks.log; \
 	  grep -q "place checks: PASS" $(BUILD_DIR)/place/checks.log && test $$status -eq 0
 
-# the whole sign-off: the command on the final layout, then the project's own
-# checks and the read-back of the views; every failure is reported and the
-# target fails
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# the whole sign-off of both releases, side by side: for each, the command
+# on its final layout, then the project's own checks and the read-back of
+# its views; release 1.2 adds the unit bench of the configuration unit, the
+# spare list and the mask report; every failure is reported and the target
+# fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: all
+signoff: cases synth layout eco-synth
+	@$(MAKE) --no-print-directory -k -j 2 signoff-1-1 signoff-1-2
+
+.PHONY: signoff-1-1 signoff-1-2
+
+signoff-1-1:
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check-views integration-tables || status=1; \
-	exit $$status
+	{ $(MAKE) --no-print-directory views && signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k checks check-views integration-tables || status=1; } > build/signoff_1_1.log 2>&1; \
+	cat build/signoff_1_1.log; exit $$status
+
+signoff-1-2:
+	@status=0; \
+	{ $(MAKE) --no-print-directory eco-views && signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k eco-unit eco-spares mask-report eco-checks eco-check-views eco-integration-tables || status=1; } \
+	  > build/signoff_1_2.log 2>&1; \
+	cat build/signoff_1_2.log; exit $$status
 
 # the test command: the bench, the flow through global placement, early
-# sign-off on the placed database, and the floorplan and scan check
+# sign-off on the placed database, the floorplan and scan check, and the
+# patched sources of release 1.2 with their benches
 CI_STEPS = "signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants" \
            "$(MAKE) place" \
            "$(MAKE) check-place" \
            "$(MAKE) check-reset" \
            "$(MAKE) check-scan SCAN_ODB=$(PLACE_ODB)" \
            "signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB)" \
-           "$(MAKE) check-floorplan"
+           "$(MAKE) check-floorplan" \
+           "$(MAKE) eco-src eco-synth eco-unit" \
+           "signoff run signoff/$(DESIGN)_eco.toml -j 8 --only design,bench,coverage,mutants"
 
 ci:
 	@passed=0; failed=0; \

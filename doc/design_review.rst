@@ -293,3 +293,74 @@ bounding timing models) was reviewed against its limits and budgets.
        capacitance is counted on the final database.
      - ``make check-decap`` on the final database and sign-off DRC (run
        release-5)
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (``CTRL.DED_STOP`` and the revision in ``ID``,
+made on the metal layers of release 1.1) was reviewed against the frozen
+layout, the bench and the spare groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Every bench run reads ``ID`` at start-up and expects 0x5754_4F01,
+       and the register test writes all ones to ``CTRL`` and expects 1
+       back, so on the patched RTL every run fails. The ``pages`` case
+       file holds the same two expectations.
+     - serious
+     - The bench patch changes those expectations alone, adds the
+       ``DED_STOP`` test, and reads the cases that the patched model
+       writes into the copy, where ``pages.hex`` differs in exactly those
+       two reads.
+     - sign-off bench and gatesim of the ECO configuration; the bench
+       patch in the run record (run release-6)
+   * - E2
+     - A rebuild of release 1.1 at another thread count or tool version
+       can place and route differently, and the ECO would then pass the
+       frozen check against a base that no wafer carries.
+     - serious
+     - The flow defaults to release 1.1's 8 threads; a per-layer digest
+       of release 1.1's GDS is committed with the tool versions, and
+       ``make`` compares the rebuilt base with it before the ECO stage.
+     - ``make eco-base-check``, seen to fail on a shape added on Metal2
+       and on Activ (``make eco-base-check-test``); sign-off frozen and
+       ``make mask-report`` (run release-6)
+   * - E3
+     - A double error in the last voices of a frame is counted after the
+       next frame has been decided, so one more frame runs.
+     - moderate
+     - The specification gives the latency (counted 12 cycles after the
+       voice issues, so voices 107 to 119 of tick 15 no longer stop the
+       next frame), and the bench checks voices 106, 107 and 119.
+     - bench run ``test=windows`` with its ``DED_STOP`` part, on the RTL
+       and both netlists (run release-6)
+   * - E4
+     - The read registers of the AHB slave lie 400 to 440 um from the
+       nearest spare group, every spare is X1, and nothing may be resized
+       or added, so a long X1 branch or NOR2 leg breaks the slew limit.
+     - moderate
+     - Every changed net is planned with driver, loads and length; NOR2
+       outputs and branches of X1 nets stay within about 150 um of their
+       group, the four inputs of the ID correction reach spare_01 through
+       freed hrdata repeaters, long legs are BUF, NAND2 or MUX2 outputs
+       under 600 um, and slew is read on extracted slow parasitics.
+     - the net plan and routed lengths in the run record; sign-off
+       electrical and slack of the ECO configuration (run release-6)
+   * - E5
+     - A ``CTRL`` write crosses the FIFO's synchronizer, so no port-level
+       test can put it in the cycle of a double error, and a design in
+       which the write wins passes the bench.
+     - moderate
+     - The interface leaves the port-level order free; the unit bench of
+       ``wto_config`` checks that the error wins, and the sign-off fault
+       check plants a write-wins variant that it must fail.
+     - ``make eco-unit``, sign-off faults, equiv and rtl of the ECO
+       configuration (run release-6)

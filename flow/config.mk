@@ -4,6 +4,8 @@ PYTHON ?= /usr/bin/python3
 # the testbench simulates the top's default bus count, so that is the default
 # here too; another value is only for trial synthesis
 NUM_BUSES ?= $(shell sed -n 's/^ *parameter NUM_BUSES = \([0-9]*\).*/\1/p' rtl/$(DESIGN).v)
+# release 1.1 was built at 8 threads, and its layout repeats only at that count
+export THREADS ?= 8
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
