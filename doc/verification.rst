@@ -273,6 +273,62 @@ not on a proof. The bench is locked, so no test was added for them.
        ``aud_rst_n`` pulse shorter than about 110 ns, below its 400 ns
        minimum.
 
+Release 1.2
+-----------
+
+The bench of release 1.2 is the bench above with the patch
+``eco/tb.patch``, applied by ``make eco-src`` to a copy in
+``build/eco/src``. The patch changes the two expectations that the change
+alters, the ``ID`` value read at start-up and in the register test
+(0x5754_4F02) and ``CTRL`` reading 3 after an all-ones write, and leaves
+every other test as it is. It reads the data cases that the patched model
+writes into ``build/eco/cases``, because the ``pages`` case reads ``ID`` and
+``CTRL`` too. Of the five cases only ``pages.hex`` differs, in exactly
+those two reads.
+
+The sign-off command allows twelve runs, so the new test ``ded_stop`` runs
+after the ``windows`` test in its run (``+test=windows +seed=7
++then=ded_stop``). It builds a table word with a double error by a raw
+``TABLE_WRITE``, lets one voice read it once in every frame, queues three
+requests and checks the frames started, ``QUEUED``, ``DED_COUNT``,
+``DED_ADDRESS`` and ``CTRL``, then clears ``STOP`` and checks that the
+queued frames run:
+
+==========================================  ==============  ======  =========  ====
+double error                                frames started  queued  DED_COUNT  CTRL
+==========================================  ==============  ======  =========  ====
+``DED_STOP`` clear, tick 7                  3 of 3          0       3          0
+``DED_STOP`` set, tick 7                    1 of 3          2       1          3
+voice 106 of tick 15                        1 of 3          2       1          3
+voice 107 of tick 15                        2 of 3          1       2          3
+voice 119 of tick 15                        2 of 3          1       2          3
+``DED_COUNT`` saturated, ``DED_STOP`` set   1 of 2          1       0xFFFF     3
+==========================================  ==============  ======  =========  ====
+
+It also checks the read-back of both ``CTRL`` bits, that a fabric reset
+keeps them and a core reset clears them, and that a raw table read of the
+bad word counts nothing. On the release 1.1 RTL every run fails at the
+start-up ``ID`` check, and in the new test every ``DED_STOP`` case but the
+first fails.
+
+A ``CTRL`` write reaches the core through the FIFO's synchronizer, so no
+port-level test can place it in the cycle of a double error. The unit bench
+``eco/unit/wto_config_tb.sv`` drives ``wto_config`` alone, finds the cycle
+in which the write takes effect, and puts the double error in it: with
+``DED_STOP`` set before the write, ``STOP`` ends at 1 whatever the write
+says (63 checks in all). ``make eco-unit`` runs it in Icarus, and the
+sign-off configuration of release 1.2 plants ``eco/faults/write_wins.patch``,
+in which the write wins, and requires the unit bench to fail on it. The
+same-cycle rule reaches the netlist through the equivalence and RTL checks.
+
+Not covered in release 1.2: a clear of ``DED_COUNT`` in the cycle of a
+double error, both words of one voice with double errors (except in the
+saturated case), an audio reset alone with ``DED_STOP`` set, and the
+output-half condition of a frame start together with ``DED_STOP``. The
+model's own self-test fails on release 1.1 already, because its check of
+stale case files opens the folders under ``tests/cases`` as files; that
+miss stands, since the model is frozen with release 1.1.
+
 Not covered by the bench
 ------------------------
 

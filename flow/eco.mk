@@ -178,7 +178,7 @@ eco-integration-tables: eco-views
 
 # the own checks on the change's layout and the patched RTL
 eco-checks: eco-views $(ECO_DESIGN)
-	$(eco_make) -k checks RTL_FILES="$(ECO_RTL_FILES)"
+	$(eco_make) -k checks RTL_FILES="$(ECO_RTL_FILES)" EXPECTED_ID=57544F02
 
 # the spare cells that the change uses and the ones left, by group
 eco-spares: $(ECO_FINAL_ODB) scripts/spare_use.tcl

@@ -23,5 +23,5 @@ foreach group {spare_01 spare_08 spare_09 spare_10} {
 }
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-save_image -area [list 0 0 1400 [expr {double([$die yMax]) / $dbu}]] -width 1600 $::env(IMAGE)
+save_image -area [list 0 0 1400 [expr {double([$die yMax]) / $dbu}]] -width 1200 $::env(IMAGE)
 exit

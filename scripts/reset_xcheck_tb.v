@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// release 1.2 reads 0x5754_4F02
+`ifndef EXPECTED_ID
+`define EXPECTED_ID 32'h5754_4F01
+`endif
+
 module reset_xcheck_tb;
 
   reg core_clk = 1'b0;
@@ -155,7 +160,7 @@ module reset_xcheck_tb;
     // the fabric side answers at once, core resources after the clear
     ahb_read(16'h0000);
     hrdata_checked = 1'b1;
-    if (read_data !== 32'h5754_4F01 || read_error !== 1'b0) begin
+    if (read_data !== `EXPECTED_ID || read_error !== 1'b0) begin
       $display("FAIL: ID reads %h", read_data);
       control_faults = control_faults + 1;
     end
