@@ -9,8 +9,10 @@ all: cases synth layout views eco-synth eco-views
 # a stage's stamp holds a hash of its input files and settings and is rewritten
 # only when that hash changes, so that a stage reruns on a change of content and
 # not on a newer date: $(call stamp,STAMP,FILES,SETTINGS)
-stamp = mkdir -p $(dir $1) && { printf '%s\n' $3; sha256sum $2; } | sha256sum > $1.new && \
-        if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+# (the temporary file carries the shell's process number, so that two makes
+# that weigh one stamp at once do not remove each other's)
+stamp = mkdir -p $(dir $1) && { printf '%s\n' $3; sha256sum $2; } | sha256sum > $1.$$$$.new && \
+        if cmp -s $1.$$$$.new $1; then rm $1.$$$$.new; else mv $1.$$$$.new $1; fi
 
 # testbench cases from the reference model
 CASE_INPUTS = $(wildcard model/*.py model/*.json)
@@ -51,30 +53,28 @@ check-place: $(PLACE_ODB)
 	  status=$$?; grep -E "FAIL|PASS" $(BUILD_DIR)/place/checks.log; \
 	  grep -q "place checks: PASS" $(BUILD_DIR)/place/checks.log && test $$status -eq 0
 
-# the whole sign-off of both releases, side by side: for each, the command
-# on its final layout, then the project's own checks and the read-back of
-# its views; release 1.2 adds the unit bench of the configuration unit, the
-# spare list and the mask report; every failure is reported and the target
-# fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# the whole sign-off of both releases: everything is built first, then the
+# sign-off command runs on both layouts side by side, and then the project's
+# own checks, the read-back of the views and the tables of the integration
+# notes of each; release 1.2 adds the unit bench of the configuration unit,
+# the spare list and the mask report. Only the two sign-off commands run at
+# once, since two makes would weigh the same stage stamps. Every failure is
+# reported and the target fails (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 
-signoff: cases synth layout eco-synth
-	@$(MAKE) --no-print-directory -k -j 2 signoff-1-1 signoff-1-2
-
-.PHONY: signoff-1-1 signoff-1-2
-
-signoff-1-1:
+signoff: all
 	@status=0; \
-	{ $(MAKE) --no-print-directory views && signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k checks check-views integration-tables || status=1; } > build/signoff_1_1.log 2>&1; \
-	cat build/signoff_1_1.log; exit $$status
-
-signoff-1-2:
-	@status=0; \
-	{ $(MAKE) --no-print-directory eco-views && signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k eco-unit eco-spares mask-report eco-checks eco-check-views eco-integration-tables || status=1; } \
-	  > build/signoff_1_2.log 2>&1; \
-	cat build/signoff_1_2.log; exit $$status
+	{ signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_1_1.log 2>&1; \
+	  echo $$? > build/signoff_1_1.status; } & \
+	sleep 60; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_1_2.log 2>&1 || status=1; \
+	wait; \
+	cat build/signoff_1_1.log build/signoff_1_2.log; \
+	test "$$(cat build/signoff_1_1.status)" -eq 0 || status=1; \
+	$(MAKE) --no-print-directory -k checks check-views integration-tables || status=1; \
+	$(MAKE) --no-print-directory -k eco-unit eco-spares mask-report eco-checks eco-check-views eco-integration-tables || status=1; \
+	exit $$status
 
 # the test command: the bench, the flow through global placement, early
 # sign-off on the placed database, the floorplan and scan check, and the

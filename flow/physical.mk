@@ -25,8 +25,8 @@ FINAL_SOURCE = $(if $(filter 1,$(ECO)),eco,route)
 # and is rewritten only when that changes, so a stage reruns on new content
 # and not on a newer date
 physical_hash = mkdir -p $(dir $1) && \
-  { echo $(PDK_ROOT) $(FLOW_HOME); $(OPENROAD) -version; sha256sum $2; } | sha256sum > $1.new && \
-  if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+  { echo $(PDK_ROOT) $(FLOW_HOME); $(OPENROAD) -version; sha256sum $2; } | sha256sum > $1.$$$$.new && \
+  if cmp -s $1.$$$$.new $1; then rm $1.$$$$.new; else mv $1.$$$$.new $1; fi
 
 openroad_stage = BUILD_DIR=$(BUILD_DIR) $(OPENROAD) -no_init -exit
 stage_log = > $(@D)/$1.log 2>&1 || { tail -20 $(@D)/$1.log; exit 1; }
