@@ -13,6 +13,90 @@ release 1.1, unless another run is named. The sign-off command passed every
 check on it but the power goal (see *Known limits*). Tables that
 a script wrote name the script.
 
+Release 1.2
+-----------
+
+Release 1.2 is revision 0x02 of the block: ``ID`` reads 0x5754_4F02, and
+``CTRL.DED_STOP`` lets a double error in a table word read set
+``CTRL.STOP`` (*Dockage-WTO interface*, *CTRL*). It is made on the metal
+layers of release 1.1 alone. A chip built on the release 1.1 base layers
+takes it with new masks for the layers below, and with every other mask
+unchanged:
+
+======  =========  ==================  ======
+mask    GDS layer  changed area (um2)  pieces
+======  =========  ==================  ======
+Metal1  8/0        0.091               7
+Metal2  10/0       357.918             184
+Via1    19/0       1.101               32
+Via2    29/0       7.725               214
+Metal3  30/0       772.463             118
+Via3    49/0       1.552               43
+Metal4  50/0       196.627             24
+Via4    66/0       0.217               6
+Metal5  67/0       308.718             3
+======  =========  ==================  ======
+
+Every layer below Metal1 (Activ, GatPoly, Cont, the implants, NWell),
+TopVia1 and TopMetal1 is unchanged, as ``make mask-report`` found by an
+exclusive-or of the two GDS files layer by layer in run release-6. The
+outline, pins, ports, supplies, clock tree, modes and constraints are those
+of release 1.1, and every cell keeps its master, place and orientation.
+
+The change uses 13 spare cells in four groups (``make eco-spares``, run
+release-6):
+
+=====  =====================================  =================================================
+group  cells used                             function
+=====  =====================================  =================================================
+01     NOR2, both inverters, NAND2, MUX2      ID select; ``hrdata[0]`` forced to 0 and
+                                              ``hrdata[1]`` to 1 while the ID is read
+08     NAND2, MUX2                            ``DED_STOP`` on bit 1 of a ``CTRL`` read
+09     MUX2                                   ``STOP`` set by the stop request
+10     flip-flop, MUX2, one inverter, NAND2,  the ``DED_STOP`` register, loaded on a ``CTRL``
+       buffer                                 write, and the stop request
+=====  =====================================  =================================================
+
+The other 40 groups are left whole, and in the four used groups the
+remaining cells stay on their ties: group 01's buffer and flip-flop, group
+08's inverters, NOR2, buffer and flip-flop, group 09's inverters, NAND2,
+NOR2, buffer and flip-flop, and group 10's second inverter and NOR2. The
+``DED_STOP`` register is ``spare_10_flop``, a ``core_clk`` scan flip-flop
+that keeps its place in chain 6 (494 of 564), with its reset from the
+core's synchronized reset.
+
+One more change is seen at the pins only through timing. Each of
+``hrdata[3:0]`` left its register through a repeater before its output
+buffer. The registers now drive their output buffers directly, and the four
+repeaters carry the inputs of the ID correction from the AHB slave to group
+01, since no group lies within reach of the slave. The pins still leave
+through their output buffers. ``make eco-views`` writes the views of release
+1.2 from its layout into ``build/eco/views``, ``make eco-check-views`` reads
+them back, and ``make eco-integration-tables`` writes the tables of these
+notes for it. Its figures beside release 1.1's, from run release-6:
+
+==============================================  ===========  ===========
+figure                                          release 1.1  release 1.2
+==============================================  ===========  ===========
+setup slack, slow, functional / shift (ns)      +1.026       +1.026
+                                                +2.159       +2.158
+hold slack, slow / fast (ns)                    +0.187       +0.187
+                                                +0.075       +0.075
+power over the workload's frames (mW)           53.950       53.952
+static drop VDD / VSS                           0.028%       0.028%
+                                                0.030%       0.030%
+core clock skew, slow / fast (ns)               0.527        0.527
+                                                0.218        0.218
+latest ``hrdata[3:0]`` output at slow (ns)      1.64-1.73    1.53-1.56
+earliest ``hrdata[3:0]`` output at fast (ns)    0.55-0.57    0.51-0.52
+==============================================  ===========  ===========
+
+The outputs are the flat clock-to-output of the functional mode from
+``make check-views`` (``readback/flat_func_*.txt``; release 1.1 from run
+base-1, which equals release-5). A chip that holds ``hrdata`` at its
+receiver must allow for outputs up to 52 ps earlier at fast than release
+1.1 gave.
+
 Hand-off views
 --------------
 

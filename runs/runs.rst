@@ -209,9 +209,50 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC 0, LVS clean; goals failed on power alone (53.95 mW against 49.5)
      - 674,403
+   * - base-1
+     - commit 66d1667 (release 1.1) from a clean checkout beside the locked limits, 8 threads
+     - final layout, views, whole sign-off
+     - +1.026 (sign-off)
+     - 0
+     - +0.075 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; SIGNOFF OPEN on the power goal; all 16 recorded figures equal release-5's; the GDS digest committed from it
+     - 674,403
+   * - eco-1
+     - release 1.2 patches on base-1's database; hrdata[1:0]'s output buffers freed for the ID correction
+     - ECO layout, part of the sign-off (stopped after electrical)
+     - passed (figure not kept)
+     - 0
+     - passed (figure not kept)
+     - 0
+     - router 0, antennas 0; sign-off electrical failed on port_buffers (hrdata[0], hrdata[1] without output buffer)
+     - 674,403
+   * - eco-2
+     - as eco-1, with the repeaters of hrdata[3:0] freed instead; 6 threads
+     - ECO layout, whole sign-off outside ``/work``, own checks
+     - +1.026 (sign-off)
+     - 0
+     - +0.075 fast (sign-off)
+     - 0
+     - router 0, antennas 0, sign-off DRC 0, LVS clean, frozen and equiv passed; 30 passed, only the record row missing; own reset check failed on the old ``ID``
+     - 674,403
+   * - release-6
+     - commit 577c1ad from a clean checkout beside the locked limits, 8 threads: release 1.1 rebuilt, checked against its digest, and the change made on it (13 spare cells, 44 nets rerouted)
+     - both layouts, views, whole sign-off of both configurations (the release 1.2 command by hand, see its record)
+     - +1.026 (sign-off, both)
+     - 0
+     - +0.075 fast (sign-off, both)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean on both; release 1.2 SIGNOFF PASS (31 passed); release 1.1 SIGNOFF OPEN on the power goal (53.95 mW)
+     - 674,403 (both)
 
 Records
 -------
+
+* *Release 1.2 sign-off* (base-1, eco-1, eco-2, release-6): the base and
+  its digest, the plan and routing of the changed nets, the trials of the
+  antenna repair and of the ID correction's inputs, both configurations'
+  verdicts, the mask report and the bench patch.
 
 * *Release 1.1 sign-off* (release-5): every check but the power goal
   passed, with every own check and the read-back of the views.
