@@ -78,8 +78,10 @@ by hand on the same build (`signoff run signoff/dockage_wto_eco.toml -j 8
 verdict above. Commit 705a44a fixes the race: `make signoff` builds
 everything first and runs only the two sign-off commands side by side, and
 the stamps name their temporary files by process number. A whole
-`make signoff` of 705a44a has not been run. **Release 1.2 is signed off in
-its own configuration**; the release 1.1 power goal stays open on the
+`make signoff` of 705a44a has not been run. The commits after 577c1ad
+change that target and the stamps (705a44a), the packages that CI installs
+(b01e652), and records and documents; none changes a stage's output.
+**Release 1.2 is signed off in its own configuration**; the release 1.1 power goal stays open on the
 release 1.1 configuration, and the change moved power by 0.002 mW.
 
 | change against release 1.1 | where |
