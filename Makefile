@@ -2,9 +2,9 @@ include flow/config.mk
 
 SHELL = /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all cases synth signoff ci clean check-place FORCE
+.PHONY: all cases synth signoff ci clean check-place unit unit-faults FORCE
 
-all: cases synth layout views eco-synth eco-views
+all: cases synth layout views
 
 # a stage's stamp holds a hash of its input files and settings and is rewritten
 # only when that hash changes, so that a stage reruns on a change of content and
@@ -43,8 +43,38 @@ synth: $(SYNTH_NETLIST)
 -include flow/checks.mk
 -include flow/views.mk
 
-# release 1.2, a metal-only change on the release 1.1 database
+# metal-only changes on a released database
 include flow/eco.mk
+
+# unit bench of wto_config
+# The order of a CTRL write or a DED_COUNT clear and a double error counted in
+# the same core cycle cannot be set from the ports, since the write crosses the
+# configuration FIFO's synchronizer; this bench drives the unit's own ports.
+# Sign-off also runs it in coverage and mutants, where a failing run is an
+# error and catches no fault, so the planted faults are judged by this target.
+UNIT_DIR = $(BUILD_DIR)/unit
+UNIT_FILES = $(addprefix rtl/,wto_sync.v wto_icg.v wto_secded_encode.v wto_config.v) tb/unit/wto_config_tb.sv
+
+unit:
+	@PDK_ROOT=$(PDK_ROOT) scripts/unit_bench.sh . $(UNIT_DIR)
+
+# each planted fault of the unit bench, in a scratch copy of the sources, must
+# fail the bench; the sign-off command's faults check does the same in its own copy
+UNIT_FAULTS = $(sort $(wildcard tests/cases/faults/*.patch))
+
+unit-faults:
+	@test -n "$(UNIT_FAULTS)" || { echo "unit-faults: FAIL no faults"; exit 1; }
+	@failed=0; for fault in $(UNIT_FAULTS); do \
+	  copy=$(UNIT_DIR)/fault/$$(basename $$fault .patch); rm -rf $$copy; mkdir -p $$copy; \
+	  cp --parents $(UNIT_FILES) $$copy; \
+	  patch -d $$copy -p1 --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$fault > $$copy/patch.log 2>&1 \
+	    || { echo "unit-faults: FAIL $$fault does not apply"; failed=1; continue; }; \
+	  if PDK_ROOT=$(PDK_ROOT) scripts/unit_bench.sh $$copy $$copy/out > $$copy/unit.log 2>&1; then \
+	    echo "unit-faults: FAIL $$fault passes the unit bench"; failed=1; \
+	  elif grep -q "BENCH FAIL" $$copy/out/sim.log; then \
+	    echo "unit-faults: $$fault fails the unit bench: $$(grep -m1 'FAIL' $$copy/out/sim.log)"; \
+	  else echo "unit-faults: FAIL $$fault stops the unit bench without a failed check"; failed=1; fi; \
+	done; test $$failed -eq 0 && echo "unit-faults: PASS"
 
 # the placed design: constraints that match nothing, unconstrained endpoints,
 # illegal macros and loose supply pins fail
@@ -53,41 +83,33 @@ check-place: $(PLACE_ODB)
 	  status=$$?; grep -E "FAIL|PASS" $(BUILD_DIR)/place/checks.log; \
 	  grep -q "place checks: PASS" $(BUILD_DIR)/place/checks.log && test $$status -eq 0
 
-# the whole sign-off of both releases: everything is built first, then the
-# sign-off command runs on both layouts side by side, and then the project's
-# own checks, the read-back of the views and the tables of the integration
-# notes of each; release 1.2 adds the unit bench of the configuration unit,
-# the spare list and the mask report. Only the two sign-off commands run at
-# once, since two makes would weigh the same stage stamps. Every failure is
-# reported and the target fails (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv).
+# the whole sign-off: everything is built first, then the sign-off command
+# runs, and then the project's own checks, the read-back of the views, the
+# tables of the integration notes, the unit bench with its faults and the
+# SRAM access power. Every failure is reported and the target fails
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 
 signoff: all
 	@status=0; \
-	{ signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_1_1.log 2>&1; \
-	  echo $$? > build/signoff_1_1.status; } & \
-	sleep 60; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_1_2.log 2>&1 || status=1; \
-	wait; \
-	cat build/signoff_1_1.log build/signoff_1_2.log; \
-	test "$$(cat build/signoff_1_1.status)" -eq 0 || status=1; \
-	$(MAKE) --no-print-directory -k checks check-views integration-tables || status=1; \
-	$(MAKE) --no-print-directory -k eco-unit eco-spares mask-report eco-checks eco-check-views eco-integration-tables || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) --no-print-directory -k checks check-views integration-tables unit unit-faults || status=1; \
 	exit $$status
 
-# the test command: the bench, the flow through global placement, early
-# sign-off on the placed database, the floorplan and scan check, and the
-# patched sources of release 1.2 with their benches
-CI_STEPS = "signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants" \
+# the test command: the model's self-test, the bench, coverage and mutants,
+# the unit bench and its faults, the flow through global placement, early
+# sign-off on the placed database, and the floorplan and scan checks
+CI_STEPS = "$(PYTHON) model/test_model.py" \
+           "signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants,faults" \
+           "$(MAKE) unit" \
+           "$(MAKE) unit-faults" \
            "$(MAKE) place" \
            "$(MAKE) check-place" \
            "$(MAKE) check-reset" \
            "$(MAKE) check-scan SCAN_ODB=$(PLACE_ODB)" \
            "signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB)" \
-           "$(MAKE) check-floorplan" \
-           "$(MAKE) eco-src eco-synth eco-unit" \
-           "signoff run signoff/$(DESIGN)_eco.toml -j 8 --only design,bench,coverage,mutants"
+           "$(MAKE) check-floorplan"
 
 ci:
 	@passed=0; failed=0; \

@@ -79,7 +79,7 @@
       "+test=reset_aud +seed=4",
       "+test=reset_sweep +seed=5",
       "+test=idle_config +seed=6",
-      "+test=windows +seed=7"
+      "+test=windows +seed=7 +then=ded_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -338,6 +338,63 @@ def check_answers(model_factory):
 def test_answers():
     check_answers(lambda: wto.WtoModel(8))
 
+
+# double errors and CTRL.DED_STOP
+
+def check_ded_stop(model):
+    assert model.read(wto.ADDRESS_ID) == 0x57544F03
+    good = wto.secded_encode(wto.pack_samples(1000, 1000, 1000))
+    for n in range(3):
+        model.write(wto.ADDRESS_TABLE_DATA0 + 4 * n, 1000)
+    for word in range(128):
+        model.write(wto.ADDRESS_TABLE_WRITE, wto.table_word_index(0, 1, word))
+    model.write(wto.ADDRESS_TABLE_DATA0, (good ^ 0x6) & wto.MASK32)
+    model.write(wto.ADDRESS_TABLE_DATA1, good >> 32)
+    for word in range(128):
+        model.write(wto.ADDRESS_TABLE_WRITE, (1 << 31) | wto.table_word_index(0, 0, word))
+    model.write(wto.ADDRESS_TABLE_VALID, 1)
+    for word, value in enumerate(wto.pack_parameters(increment=0x10000, bus=2, gain=0x8000)):
+        model.write(wto.voice_address(0, word), value)
+    model.write(wto.ADDRESS_COMMIT, 0)
+
+    # double errors with DED_STOP clear
+    model.write(wto.ADDRESS_CTRL, 0xFFFFFFFC)
+    assert model.read(wto.ADDRESS_CTRL) == 0
+    model.request(1)
+    assert model.ded_count == 16
+    assert model.read(wto.ADDRESS_CTRL) == 0
+
+    # with DED_STOP set, the frame finishes and the next one is refused
+    model.write(wto.ADDRESS_CTRL, 2)
+    assert model.read(wto.ADDRESS_CTRL) == 2
+    model.request(1)
+    assert model.ded_count == 32
+    assert model.read(wto.ADDRESS_CTRL) == 3
+    assert model.read(wto.ADDRESS_FRAME_COUNT) == 2
+    try:
+        model.request(1)
+    except RuntimeError:
+        pass
+    else:
+        raise AssertionError("a frame started with STOP set")
+    model.write(wto.ADDRESS_CTRL, 0)
+    assert model.read(wto.ADDRESS_CTRL) == 0
+    model.request(1)
+    assert model.read(wto.ADDRESS_FRAME_COUNT) == 3
+
+
+def test_ded_stop():
+    check_ded_stop(wto.WtoModel(8))
+
+    class StopIgnored(wto.WtoModel):
+        def read_table_word(self, sram, address):
+            stop = self.stop
+            result = super().read_table_word(sram, address)
+            self.stop = stop
+            return result
+
+    must_fail(check_ded_stop, StopIgnored(8))
+
     class OneRequestEarly(wto.WtoModel):
         def request(self, count=1):
             answers = []
@@ -457,7 +514,8 @@ def test_cases_current():
     directory = os.path.join(ROOT, "tests", "cases")
     check_cases_current(directory)
     with tempfile.TemporaryDirectory() as stale:
-        for name in os.listdir(directory):
+        # only the cases: the folder also holds other checks' inputs, folders among them
+        for name in sorted(name for name in os.listdir(directory) if name.endswith(".hex")):
             with open(os.path.join(directory, name)) as source, open(os.path.join(stale, name), "w") as copy:
                 text = source.read()
                 if name == "sync.hex":

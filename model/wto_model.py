@@ -6,7 +6,7 @@ TICKS_PER_FRAME = 16
 SAMPLE_BITS = 19
 MASK32 = 0xFFFFFFFF
 
-ID_VALUE = 0x57544F01
+ID_VALUE = 0x57544F03
 
 ADDRESS_ID = 0x0000
 ADDRESS_FABRIC_STATUS = 0x0004
@@ -223,6 +223,7 @@ class WtoModel:
         self.committed = [0] * VOICES
         self.wrap_flag = [0] * VOICES
         self.stop = 0
+        self.ded_stop = 0
         self.table_valid = 0
         self.sec_count = 0
         self.ded_count = 0
@@ -246,6 +247,7 @@ class WtoModel:
             raise AccessError("write to 0x%04x" % address)
         if address == ADDRESS_CTRL:
             self.stop = data & 1
+            self.ded_stop = (data >> 1) & 1
         elif address == ADDRESS_COMMIT:
             self.commit()
         elif address == ADDRESS_TABLE_VALID:
@@ -285,7 +287,7 @@ class WtoModel:
         if address == ADDRESS_FABRIC_STATUS:
             return 0
         if address == ADDRESS_CTRL:
-            return self.stop
+            return (self.ded_stop << 1) | self.stop
         if address == ADDRESS_STATUS:
             return 0
         if address in (ADDRESS_COMMIT, ADDRESS_TABLE_WRITE):
@@ -409,6 +411,7 @@ class WtoModel:
         elif outcome == "double":
             self.ded_count = min(self.ded_count + 1, 0xFFFF)
             self.ded_address = (1 << 31) | (sram << 10) | address
+            self.stop |= self.ded_stop
         return data, outcome
 
     def voice_tick(self, voice, wrap_before):
@@ -491,11 +494,14 @@ class WtoModel:
             frame.append(outputs[bus][0])
         return frame
 
+    # a double error in the last 13 voices of a frame may or may not stop the
+    # next frame, depending on when its request was queued, so every frame
+    # start with STOP set is refused here
     def request(self, count=1):
-        if self.stop:
-            raise RuntimeError("requests with CTRL.STOP set are not modelled")
         answers = []
         for _ in range(count):
+            if self.stop:
+                raise RuntimeError("requests with CTRL.STOP set are not modelled")
             number = self.requests
             self.requests += 1
             self.results.append(self.run_frame())

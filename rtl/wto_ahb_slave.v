@@ -22,7 +22,7 @@ module wto_ahb_slave (
   input  wire [31:0]  read_data
 );
 
-  localparam [31:0] IDENTIFIER = 32'h5754_4F01;
+  localparam [31:0] IDENTIFIER = 32'h5754_4F03;
 
   localparam [2:0] S_IDLE = 3'd0;
   localparam [2:0] S_WRITE_WAIT = 3'd1;

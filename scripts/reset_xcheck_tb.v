@@ -2,7 +2,7 @@
 
 // release 1.2 reads 0x5754_4F02
 `ifndef EXPECTED_ID
-`define EXPECTED_ID 32'h5754_4F01
+`define EXPECTED_ID 32'h5754_4F03
 `endif
 
 module reset_xcheck_tb;

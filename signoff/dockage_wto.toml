@@ -125,3 +125,16 @@ reason = "outside reset pins, asserted asynchronously and released through each 
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave takes SEQ and NONSEQ transfers alike, so only htrans[1] is read"
+
+# the same-cycle order of a CTRL write or a DED_COUNT clear and a double error,
+# which no port can set: the unit bench of the configuration unit
+[[extra_bench]]
+top = "wto_config_tb"
+files = ["rtl/wto_sync.v", "rtl/wto_icg.v", "rtl/wto_secded_encode.v", "rtl/wto_config.v", "tb/unit/wto_config_tb.sv"]
+
+# The extra bench runs only in coverage and mutants, where its failure is an
+# error that counts as no catch, so each fault is held to the unit bench's own run.
+[[fault]]
+patch = "tests/cases/faults/write_wins.patch"
+command = "make unit"
+says = "BENCH FAIL"
