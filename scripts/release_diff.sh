@@ -19,7 +19,7 @@ for folder in rtl model tb; do
 done
 test -d "$scratch/build/eco/cases" || { echo "release_diff: FAIL no cases of the patched model"; exit 1; }
 {
-  echo "# source of $(git -C "$root" rev-parse --short HEAD) against release 1.2's patched source (make eco-src of $commit)"
+  echo "# written by scripts/release_diff.sh: source of $(git -C "$root" rev-parse --short HEAD) against release 1.2's patched source (make eco-src of $commit)"
   for folder in rtl model tb; do
     diff -ru --exclude=__pycache__ "$patched/$folder" "$root/$folder"
   done
