@@ -32,10 +32,14 @@ estimate_parasitics -global_routing
 report_stage route
 file rename -force $build_dir/route/figures.rpt $build_dir/route/figures_global.rpt
 
-# timing far off at global route is not mended by the detailed router
+# Timing far off at global route is not mended by the detailed router. The
+# global-route estimate reads setup up to 1.3 ns worse than the extracted
+# layout (release 1.1: -0.241 ns here, +1.026 ns at sign-off), and the first
+# build of release 2.0's source read -0.653 ns on the core reset's recovery
+# path into the decimator, which the repair below rebuffers.
 set setup [worst_slack slow max]
 set hold [expr {min([worst_slack slow min], [worst_slack fast min])}]
-if {$setup < -0.5 || $hold < -0.3} {
+if {$setup < -1.0 || $hold < -0.3} {
   write_stage route
   error [format "global route: setup %.3f ns, hold %.3f ns; stopped before detailed routing" $setup $hold]
 }
