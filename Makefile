@@ -42,6 +42,8 @@ synth: $(SYNTH_NETLIST)
 -include flow/physical.mk
 -include flow/checks.mk
 -include flow/views.mk
+include flow/power.mk
+include flow/budget.mk
 
 # metal-only changes on a released database
 include flow/eco.mk
@@ -86,7 +88,7 @@ check-place: $(PLACE_ODB)
 # the whole sign-off: everything is built first, then the sign-off command
 # runs, and then the project's own checks, the read-back of the views, the
 # tables of the integration notes, the unit bench with its faults and the
-# SRAM access power. Every failure is reported and the target fails
+# SRAM access power beside the sign-off figure. Every failure is reported and the target fails
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv).
 SIGNOFF_FLAGS ?=
 
@@ -94,7 +96,7 @@ signoff: all
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) --no-print-directory -k checks check-views integration-tables unit unit-faults || status=1; \
+	$(MAKE) --no-print-directory -k checks check-views integration-tables unit unit-faults sram-power || status=1; \
 	exit $$status
 
 # the test command: the model's self-test, the bench, coverage and mutants,
@@ -104,6 +106,8 @@ CI_STEPS = "$(PYTHON) model/test_model.py" \
            "signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants,faults" \
            "$(MAKE) unit" \
            "$(MAKE) unit-faults" \
+           "$(MAKE) sram-power-test" \
+           "$(MAKE) power-budget-test" \
            "$(MAKE) place" \
            "$(MAKE) check-place" \
            "$(MAKE) check-reset" \

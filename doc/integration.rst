@@ -13,6 +13,52 @@ release 1.1, unless another run is named. The sign-off command passed every
 check on it but the power goal (see *Known limits*). Tables that
 a script wrote name the script.
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 0x03 of the block: ``ID`` reads 0x5754_4F03, and
+its RTL carries release 1.2's function (``CTRL.DED_STOP``) with no other
+change visible to software. It is a new mask set on all layers. Its source
+is in place and its layout work has not started, so no view of release 2.0
+is handed off yet, and the views and tables below remain those of releases
+1.1 and 1.2. The outline, pins, supplies, clocks, modes and timing budgets
+at the ports are planned to stay those of release 1.1. Release 2.0 adds
+spare groups at the west and east ends, with spare flip-flops on ``hclk``
+and ``aud_clk`` in their domains' chains.
+
+SRAM power for the chip's budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's power figure is the sign-off command's, which weighs each SRAM
+clock edge by the product of the probabilities of ``MEN``, ``REN`` and
+``WEN`` as if they were independent. The wrappers drive all three from one
+enable, so the command counts the square of the access rate where the
+macros spend energy at the rate itself. The project's own count
+(``make sram-power``, ``scripts/sram_power.py``) takes every access of
+every macro port from the workload run over the same window and weighs it
+by the typical Liberty energy of its kind. On release 1.2 (the sign-off
+power of run release-6):
+
+========================  ===========  =========  ===========  ==========
+macro                     access rate  own (mW)   sign-off     difference
+                                                  (mW)
+========================  ===========  =========  ===========  ==========
+``u_table_e0`` to ``o1``  0.469 read   4.30 each  2.05 each    -52%
+``u_param_lo``, ``hi``    0.938 read   4.65 each  4.38 each    -6%
+``u_phase``               0.938 read,  5.58       5.33         -4%
+                          0.938 write
+``u_delay``               0.506 read,  3.30       1.97         -40%
+                          0.145 write
+all eight                              35.40      24.26        -11.14 mW
+========================  ===========  =========  ===========  ==========
+
+The chip's power budget must therefore use the sum of the block's sign-off
+figure and the difference, about 65.1 mW for release 1.2 over the workload
+frames (53.95 mW + 11.14 mW) at the typical corner. The IR-drop figures
+below were computed by the sign-off command at its own power and are low by
+the same share of the SRAM current. The power goal of the block stays on
+the sign-off figure, which is the measure of every earlier release.
+
 Release 1.2
 -----------
 

@@ -80,7 +80,7 @@ read in the hclk domain and never wait.
 ==========  ==================  ======  ===========  ===================================
 offset      register            access  reset        content
 ==========  ==================  ======  ===========  ===================================
-0x0000      ``ID``              RO      0x5754_4F02  block identifier, bits 7:0 the revision
+0x0000      ``ID``              RO      0x5754_4F03  block identifier, bits 7:0 the revision
 0x0004      ``FABRIC_STATUS``   RO      see below    hclk-side status
 0x0010      ``CTRL``            RW      0            bit 0 ``STOP``, bit 1 ``DED_STOP``
 0x0014      ``STATUS``          RO      0            core status
@@ -105,8 +105,10 @@ offset      register            access  reset        content
 Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 ``VOICE`` with ``v`` above 119 and ``PHASE`` beyond ``a`` = 255.
 
-This is release 1.2. Release 1.1 differs only in ``ID``, which reads
-0x5754_4F01, and in ``CTRL`` bit 1, which is not stored and reads 0.
+This is release 2.0, revision 0x03, whose RTL carries release 1.2's
+function. Release 1.2 differs only in ``ID``, which reads 0x5754_4F02.
+Release 1.1 reads 0x5754_4F01, and its ``CTRL`` bit 1 is not stored and
+reads 0.
 
 ``FABRIC_STATUS``
    Bit 0 ``CORE_RESET`` is 1 while the core is in reset as seen in the hclk
@@ -217,7 +219,7 @@ Where requests meet
    * - ``DELAY`` access and the decimator
      - served in a free cycle; the result is meaningful only while the decimator is idle
    * - counter write and a count in the same cycle
-     - the counter is cleared and that count is lost
+     - the write crosses the FIFO's three-stage synchronizer, so the order at the ports is free. Inside the core, the counter is cleared and that count is lost. A double error counted in that cycle still sets ``STOP`` while ``DED_STOP`` is 1
    * - ``CTRL`` write and a double error
      - the write crosses the FIFO's three-stage synchronizer, so the order at the ports is free. Inside the core, a double error counted in the cycle in which the write takes effect wins while ``DED_STOP`` was 1 before the write, so ``STOP`` ends at 1 and ``DED_STOP`` takes the written value
    * - ``COMMIT`` and a tick boundary

@@ -70,7 +70,8 @@ earlier goes ahead. With the next request already queued, this means:
   word it sets ``STOP`` again, and the frame after it does not start.
 
 Software then reads ``DED_ADDRESS``, rewrites the word and clears ``STOP``.
-Release 1.1 has no ``DED_STOP``, and its ``CTRL`` bit 1 reads 0.
+Release 1.1 has no ``DED_STOP``, and its ``CTRL`` bit 1 reads 0. Releases 1.2
+and 2.0 have the same function and differ in ``ID`` alone.
 
 The lane
 --------

@@ -1,0 +1,103 @@
+ifndef DESIGN
+include flow/config.mk
+BUILD_DIR ?= build
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+endif
+
+# power budget of a final database by item, measured with the sign-off power
+# check's own Liberty, parasitics, port loads and workload activity
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
+BUDGET_DIR ?= $(BUILD_DIR)/budget
+BUDGET_ODB ?= $(BUILD_DIR)/final/$(DESIGN).odb
+BUDGET_THREADS ?= 3
+BUDGET_MIN_GROUP ?= 8
+BUDGET_GOAL_MW ?= 4.45
+
+# the Liberty files and SPEF that the power check read, from its own script
+BUDGET_POWER_TCL = $(SIGNOFF_OUT)/power/power.tcl
+BUDGET_LIBERTY = $(shell sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(BUDGET_POWER_TCL) 2>/dev/null | tr -d '"')
+BUDGET_SPEF = $(shell sed -n 's/^set ::so::spef "\(.*\)"$$/\1/p' $(BUDGET_POWER_TCL) 2>/dev/null)
+BUDGET_CELL_LIBERTY = $(firstword $(BUDGET_LIBERTY))
+BUDGET_SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+BUDGET_ESTIMATES = placement_default placement_workload spef_default spef_workload
+
+.PHONY: power-budget power-budget-test
+
+power-budget:
+	@mkdir -p $(BUDGET_DIR)
+	@test -f $(BUDGET_POWER_TCL) || { echo "power-budget: FAIL no $(BUDGET_POWER_TCL)"; exit 1; }
+	@test -n "$(BUDGET_LIBERTY)" -a -n "$(BUDGET_SPEF)" || \
+	  { echo "power-budget: FAIL no Liberty list or SPEF in $(BUDGET_POWER_TCL)"; exit 1; }
+	@start=$$(date +%s); \
+	ODB=$(BUDGET_ODB) LIBERTY="$(BUDGET_LIBERTY)" SPEF=$(BUDGET_SPEF) PORTS_SDC=$(SIGNOFF_OUT)/power/ports.sdc \
+	  ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl OUT=$(BUDGET_DIR)/export \
+	  $(OPENROAD) -no_init -no_splash -threads $(BUDGET_THREADS) -exit scripts/budget_export.tcl \
+	  > $(BUDGET_DIR)/export.log 2>&1; \
+	grep "^budget_export" $(BUDGET_DIR)/export.log; \
+	grep -q "budget_export: PASS" $(BUDGET_DIR)/export.log || exit 1; \
+	echo "power-budget: export $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	ODB=$(BUDGET_ODB) LIBERTY="$(SLOW_LIBS)" SPEF=$(BUDGET_SLOW_SPEF) SDC=$(SDC) \
+	  MEMBERS=$(BUDGET_DIR)/export/whatif_members.tsv OUT=$(BUDGET_DIR)/slew.tsv \
+	  $(OPENROAD) -no_init -no_splash -threads $(BUDGET_THREADS) -exit scripts/budget_slew.tcl \
+	  > $(BUDGET_DIR)/slew.log 2>&1; \
+	grep "^budget_slew" $(BUDGET_DIR)/slew.log; \
+	grep -q "budget_slew: PASS" $(BUDGET_DIR)/slew.log || exit 1; \
+	echo "power-budget: slow corner $$(( $$(date +%s) - start )) s"
+	@for estimate in $(BUDGET_ESTIMATES); do \
+	  start=$$(date +%s); \
+	  parasitics=$${estimate%_*}; activity=$${estimate#*_}; \
+	  FLOW_HOME=$(FLOW_HOME) ODB=$(BUDGET_ODB) LIBERTY="$(TYPICAL_LIBS)" SDC=$(SDC) \
+	    SPEF=$$(test $$parasitics = spef && echo $(BUDGET_SPEF)) \
+	    ACTIVITY=$$(test $$activity = workload && echo $(SIGNOFF_OUT)/activity/activity.tcl) \
+	    OUT=$(BUDGET_DIR)/estimate_$$estimate.tsv \
+	    $(OPENROAD) -no_init -no_splash -threads $(BUDGET_THREADS) -exit scripts/budget_estimate.tcl \
+	    > $(BUDGET_DIR)/estimate_$$estimate.log 2>&1; \
+	  grep "^budget_estimate" $(BUDGET_DIR)/estimate_$$estimate.log; \
+	  grep -q "budget_estimate: PASS" $(BUDGET_DIR)/estimate_$$estimate.log || exit 1; \
+	  echo "power-budget: estimate $$estimate $$(( $$(date +%s) - start )) s"; \
+	done
+	@$(PYTHON_EXE) scripts/load_probe.py --tree $(BUDGET_DIR)/export/tree.tsv \
+	  --macro-pins $(BUDGET_DIR)/export/macro_pins.tsv --report $(SIGNOFF_OUT)/report.json \
+	  --design design.json --pdk-root $(PDK_ROOT) --folder $(BUDGET_DIR)/probe \
+	  --output $(BUDGET_DIR)/probe/counts.tsv --jobs $(BUDGET_THREADS)
+	@$(PYTHON_EXE) scripts/power_budget.py --signoff $(SIGNOFF_OUT) --export $(BUDGET_DIR)/export \
+	  --probe $(BUDGET_DIR)/probe/counts.tsv --slew $(BUDGET_DIR)/slew.tsv --liberty $(BUDGET_CELL_LIBERTY) \
+	  $(foreach estimate,$(BUDGET_ESTIMATES),--estimate $(estimate)=$(BUDGET_DIR)/estimate_$(estimate).tsv) \
+	  --goal $(BUDGET_GOAL_MW) --min-group $(BUDGET_MIN_GROUP) \
+	  --output $(BUDGET_DIR)/budget.rst --json $(BUDGET_DIR)/budget.json
+	@cat $(BUDGET_DIR)/budget.rst
+
+# Each case in tests/cases/power_budget overlays the good case with its own
+# files, deletes those that its file "remove" lists, and must be refused with
+# the message in its file "says". The good case itself must pass.
+BUDGET_CASES = $(sort $(filter-out good,$(notdir $(wildcard tests/cases/power_budget/*))))
+BUDGET_TEST_DIR = $(BUILD_DIR)/budget_test
+
+power-budget-test:
+	@test -n "$(BUDGET_CASES)" || { echo "power-budget-test: FAIL no case"; exit 1; }
+	@failed=0; \
+	for case in good $(BUDGET_CASES); do \
+	  work=$(BUDGET_TEST_DIR)/$$case; rm -rf $$work; mkdir -p $$work; \
+	  cp -r tests/cases/power_budget/good/. $$work/; \
+	  if [ $$case != good ]; then \
+	    cp -r tests/cases/power_budget/$$case/. $$work/; \
+	    if [ -f $$work/remove ]; then (cd $$work && xargs rm -f < remove); fi; \
+	  fi; \
+	  if output=$$($(PYTHON_EXE) scripts/power_budget.py --signoff $$work/signoff --export $$work/export \
+	       --probe $$work/counts.tsv --slew $$work/slew.tsv --liberty $(firstword $(TYPICAL_LIBS)) \
+	       --estimate case=$$work/estimate.tsv \
+	       --output $$work/budget.rst 2>&1); then \
+	    if [ $$case = good ]; then echo "power-budget-test: good passed: $$(echo "$$output" | tail -1)"; \
+	    else echo "power-budget-test: FAIL $$case was accepted"; failed=1; fi; \
+	  elif [ $$case = good ]; then \
+	    echo "power-budget-test: FAIL the good case was refused: $$output"; failed=1; \
+	  elif echo "$$output" | grep -qF "$$(cat $$work/says)"; then \
+	    echo "power-budget-test: $$case refused: $$output"; \
+	  else \
+	    echo "power-budget-test: FAIL $$case refused for another reason: $$output"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "power-budget-test: PASS"

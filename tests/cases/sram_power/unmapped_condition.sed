@@ -1,0 +1,1 @@
+s/when : "A_MEN  & !A_WEN & A_REN";/when : "A_MEN  \& !A_WEN \& A_REN \&";/
