@@ -71,12 +71,12 @@
       "+test=workload",
       "+test=sync",
       "+test=pages",
-      "+test=secded",
+      "+test=secded +then=ded_both",
       "+test=edges",
-      "+test=requests +seed=1",
+      "+test=requests +seed=1 +then=ded_half",
       "+test=reset_core +seed=2",
       "+test=reset_ahb +seed=3",
-      "+test=reset_aud +seed=4",
+      "+test=reset_aud +seed=4 +then=ded_audio_reset",
       "+test=reset_sweep +seed=5",
       "+test=idle_config +seed=6",
       "+test=windows +seed=7 +then=ded_stop"

@@ -138,3 +138,13 @@ files = ["rtl/wto_sync.v", "rtl/wto_icg.v", "rtl/wto_secded_encode.v", "rtl/wto_
 patch = "tests/cases/faults/write_wins.patch"
 command = "make unit"
 says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/clear_keeps_count.patch"
+command = "make unit"
+says = "BENCH FAIL"
+
+[[fault]]
+patch = "tests/cases/faults/clear_masks_stop.patch"
+command = "make unit"
+says = "BENCH FAIL"
