@@ -36,8 +36,9 @@ enable, so the command counts the square of the access rate where the
 macros spend energy at the rate itself. The project's own count
 (``make sram-power``, ``scripts/sram_power.py``) takes every access of
 every macro port from the workload run over the same window and weighs it
-by the typical Liberty energy of its kind. On release 1.2 (the sign-off
-power of run release-6):
+by the typical Liberty energy of its kind. Release 1.2 (the sign-off
+power of run release-6) and the release 2.0 baseline (run base-2) give the
+same figures:
 
 ========================  ===========  =========  ===========  ==========
 macro                     access rate  own (mW)   sign-off     difference
@@ -54,7 +55,8 @@ all eight                              35.40      24.26        -11.14 mW
 
 The chip's power budget must therefore use the sum of the block's sign-off
 figure and the difference, about 65.1 mW for release 1.2 over the workload
-frames (53.95 mW + 11.14 mW) at the typical corner. The IR-drop figures
+frames (53.95 mW + 11.14 mW) at the typical corner, and about 64.8 mW for
+the release 2.0 baseline (53.64 mW + 11.14 mW). The IR-drop figures
 below were computed by the sign-off command at its own power and are low by
 the same share of the SRAM current. The power goal of the block stays on
 the sign-off figure, which is the measure of every earlier release.

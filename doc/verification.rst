@@ -127,7 +127,7 @@ that it cannot let a silent design pass.
        that its next output sum lies less than 8 above a rounding step, and
        losing a product bit of weight 8 or more changes that output.
      - R4, S3, D2
-   * - ``+test=secded``
+   * - ``+test=secded +then=ded_both``
      - The secded case: single and double errors in every bit position,
        ``SEC_COUNT``, ``DED_COUNT`` and ``DED_ADDRESS``, an invalid set.
        Besides the voice that sweeps the words with single errors, one
@@ -135,19 +135,20 @@ that it cannot let a silent design pass.
        the largest gain, and reads the sample that holds the bad bit at full
        weight (sample 2 at a fraction of 255/256), so that a bit left
        uncorrected or corrected at the wrong position moves its bus input in
-       every tick.
+       every tick. Then ``ded_both`` (*CTRL.DED_STOP*).
      - S5
    * - ``+test=edges``
      - The edges case: positions 14.996, 15.0 and 15.5, extreme bends,
        gains and samples, buses beyond ``NUM_BUSES``.
      - R9, S5
-   * - ``+test=requests``
+   * - ``+test=requests +seed=1 +then=ded_half``
      - Bursts of four requests in eight phases of a frame, then
        ``aud_ready`` held low for two frame periods in the middle of an
        answer: the lane and the decimator stop, no frame starts, and the
        offered sample waits. After the drain every request is answered or
        counted in ``OVERRUN_COUNT``, at least one overrun is counted, and
-       every answer equals the reference answer with its number.
+       every answer equals the reference answer with its number. Then
+       ``ded_half`` (*CTRL.DED_STOP*).
      - R7, S2
    * - ``+test=reset_core``
      - Core reset in a burst of writes held up behind a commit while frames
@@ -169,12 +170,13 @@ that it cannot let a silent design pass.
        its own data. The same reads while eight frames run, whose answers
        must equal the reference, and the configuration is kept.
      - R1
-   * - ``+test=reset_aud``
+   * - ``+test=reset_aud +seed=4 +then=ded_audio_reset``
      - ``aud_rst_n`` in the middle of a frame, of an answer and of a
        request, with a request in the first ``aud_clk`` cycle after it:
        ``QUEUED`` equals the requests accepted after the reset, answers 0
        and 1 are zeros and answer 2 is the reference frame that follows the
-       frames already started. No overrun is counted.
+       frames already started. No overrun is counted. Then
+       ``ded_audio_reset`` (*CTRL.DED_STOP*).
      - R1, S4
    * - ``+test=reset_sweep``
      - Core reset and ``hresetn`` asserted at every ``hclk`` half cycle of
@@ -196,11 +198,12 @@ that it cannot let a silent design pass.
        encoded table words carry the check bits of the SEC-DED code.
        ``STOP`` holds accepted requests and a running frame finishes.
      - R4, R5, R8
-   * - ``+test=windows``
+   * - ``+test=windows +seed=7 +then=ded_stop``
      - Phase writes to voices 0 to 2 and reads of voices 117 to 119 at
        random times while ten frames run back to back: a write is seen by
        the next update, and a read is the voice's phase after a whole number
-       of updates, never less than the last read.
+       of updates, never less than the last read. Then ``ded_stop``
+       (*CTRL.DED_STOP*).
      - R5, R6
 
 Phase model
@@ -239,10 +242,17 @@ the activity for power.
 Mutants
 -------
 
-Four mutants drawn by the mutants check survive the bench in run
-release-5 (three in release-4). None of them changes a port in any cycle of
-a legal stimulus, by the reasons below, which rest on reading the RTL and
-not on a proof. The bench is locked, so no test was added for them.
+Four mutants drawn by the mutants check survive the bench (runs release-5,
+release-6 and base-2, and the bench of release 2.0 in run bench-2). The
+mutant runs start every register at all ones, and a lost reset keeps a
+flop loading its input while the reset is asserted. Each of the four was
+run against all twelve runs of the release 2.0 bench, and each passed all
+of them. None of them changes a port in any cycle of a legal stimulus, for
+the reasons below, which rest on reading the RTL and on a probe of the
+twelve runs in a scratch build, not on a proof. Reset sequences do not
+help, since each register is reloaded or held before any output reads it,
+and a four-state check cannot kill a mutant, because the mutants check
+judges the two-state bench alone.
 
 .. list-table::
    :header-rows: 1
@@ -251,44 +261,50 @@ not on a proof. The bench is locked, so no test was added for them.
    * - change
      - why no port sees it
    * - ``u_lane.busy`` without ``|valid``
-     - ``busy`` gates the lane clock and sets ``STATUS.FRAME_ACTIVE``
-       after the last issue. The issue gaps are the 8-cycle bubble of each
-       tick and the end of a frame, and the pipeline is 18 stages long, so
-       ``mix_valid`` is 1 in every cycle in which ``issue_valid`` is 0 and
-       a voice is in the pipeline.
+     - ``busy`` drives only the lane's clock gate and
+       ``STATUS.FRAME_ACTIVE``. The two differ only while a voice is in the
+       18-stage pipeline and ``mix_valid`` is 0, that is, within 18 cycles
+       after a run of issues began. The sequencer issues only unbroken runs
+       of 120 voices, so in every such cycle ``issue_valid`` and
+       ``frame_active`` are 1 and both outputs agree. The probe found no
+       such cycle in any run.
    * - ``u_config.param_lo_en`` not reset
-     - ``issue`` is 0 from the moment the core reset asserts, so the
-       register clears at the first ``core_clk`` edge in reset. Until then
-       it can make one read of the low parameter SRAM at address 0, whose
-       data no later access uses.
+     - The engine's state enters its clear state at once, so the register
+       clears at the first ``core_clk`` edge in reset. Until then it can
+       make one read of address 0 of the low parameter SRAM, since its write
+       flag and address are reset. The stored data is unchanged, and every
+       later user reloads the read register with its own read. The
+       ``reset_sweep`` run reaches this case and the mutant passes it.
    * - ``u_config.target_delay`` not reset
-     - It is loaded on the clock gate of the command targets with every
-       accepted command, and read only with ``issue`` or with the returned
-       read of that command, so its value before the first command is
-       never used. The gate on the targets was added in release 1.1.
-   * - ``u_outbuf.u_aud_sync`` not reset
-     - The core clears ``handover`` within three ``core_clk`` cycles of
-       ``aud_rst_n`` falling, and the three stages have shifted in zeros
-       before the audio side leaves reset. They would differ only for an
-       ``aud_rst_n`` pulse shorter than about 110 ns, below its 400 ns
-       minimum.
+     - Its clock gate is open during reset, so it loads from
+       ``command_address``, which has no reset, and after a core reset it
+       holds 1 if the last command was a ``DELAY`` access. It is read only
+       when a request issues or read data is captured, and every path to
+       either after reset passes the decode state, which loads it from the
+       new command first. The probe found no issue or capture before the
+       first decode after any reset.
+   * - ``u_outbuf.u_aud_sync.stage`` not reset
+     - Only the last stage loses its reset. Its input, the middle stage, is
+       held at 0 by the same synchronized audio reset, which ends two
+       ``aud_clk`` edges after the pin, so the last stage is 0 before the
+       reset ends for any pulse length, and everything that reads it is in
+       reset meanwhile. Only ``test_mode``, which bypasses the reset
+       synchronizers, could expose it, and the bench holds it at 0 as the
+       sign-off modes do.
 
-Release 1.2
------------
+``CTRL.DED_STOP``
+-----------------
 
-The bench of release 1.2 is the bench above with the patch
-``eco/tb.patch``, applied by ``make eco-src`` to a copy in
-``build/eco/src``. The patch changes the two expectations that the change
-alters, the ``ID`` value read at start-up and in the register test
-(0x5754_4F02) and ``CTRL`` reading 3 after an all-ones write, and leaves
-every other test as it is. It reads the data cases that the patched model
-writes into ``build/eco/cases``, because the ``pages`` case reads ``ID`` and
-``CTRL`` too. Of the five cases only ``pages.hex`` differs, in exactly
-those two reads.
+Release 1.2 added ``CTRL.DED_STOP`` as a patch of the release 1.1 bench.
+Release 2.0 carries that bench in ``tb/``: it expects ``ID`` 0x5754_4F03
+and ``CTRL`` to read 3 after an all-ones write, reads ``tests/cases``
+again, and runs the ``ded_stop`` test after ``windows``. The comparison
+with release 1.2's patched bench is in ``runs/source_2_0.diff``. The
+sign-off command allows twelve runs, so each ``DED_STOP`` test runs after
+a test of a related run (``+then=NAME``) and starts from its own core and
+audio reset.
 
-The sign-off command allows twelve runs, so the new test ``ded_stop`` runs
-after the ``windows`` test in its run (``+test=windows +seed=7
-+then=ded_stop``). It builds a table word with a double error by a raw
+``ded_stop`` builds a table word with a double error by a raw
 ``TABLE_WRITE``, lets one voice read it once in every frame, queues three
 requests and checks the frames started, ``QUEUED``, ``DED_COUNT``,
 ``DED_ADDRESS`` and ``CTRL``, then clears ``STOP`` and checks that the
@@ -307,27 +323,85 @@ voice 119 of tick 15                        2 of 3          1       2          3
 
 It also checks the read-back of both ``CTRL`` bits, that a fabric reset
 keeps them and a core reset clears them, and that a raw table read of the
-bad word counts nothing. On the release 1.1 RTL every run fails at the
-start-up ``ID`` check, and in the new test every ``DED_STOP`` case but the
-first fails.
+bad word counts nothing. The tests added in release 2.0:
 
-A ``CTRL`` write reaches the core through the FIFO's synchronizer, so no
-port-level test can place it in the cycle of a double error. The unit bench
-``eco/unit/wto_config_tb.sv`` drives ``wto_config`` alone, finds the cycle
-in which the write takes effect, and puts the double error in it: with
-``DED_STOP`` set before the write, ``STOP`` ends at 1 whatever the write
-says (63 checks in all). ``make eco-unit`` runs it in Icarus, and the
-sign-off configuration of release 1.2 plants ``eco/faults/write_wins.patch``,
-in which the write wins, and requires the unit bench to fail on it. The
-same-cycle rule reaches the netlist through the equivalence and RTL checks.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
 
-Not covered in release 1.2: a clear of ``DED_COUNT`` in the cycle of a
-double error, both words of one voice with double errors (except in the
-saturated case), an audio reset alone with ``DED_STOP`` set, and the
-output-half condition of a frame start together with ``DED_STOP``. The
-model's own self-test fails on release 1.1 already, because its check of
-stale case files opens the folders under ``tests/cases`` as files; that
-miss stands, since the model is frozen with release 1.1.
+   * - test
+     - run
+     - what it checks
+   * - ``ded_both``
+     - ``+test=secded +then=ded_both``
+     - Both table words of one voice carry a double error. With
+       ``DED_STOP`` clear 3 of 3 frames start and ``DED_COUNT`` reaches 6.
+       With it set, tick 7 and voice 106 of tick 15 leave 1 of 3 frames
+       (count 2), and voice 107 of tick 15 leaves 2 of 3 (count 4).
+       ``DED_ADDRESS`` holds the odd word each time, nothing starts for
+       30 us, and the queued frames run after the repair.
+   * - ``ded_half``
+     - ``+test=requests +seed=1 +then=ded_half``
+     - A double error at voice 119 of tick 15 with ``DED_STOP`` set while
+       the next frame's output half is not free (the answer held with
+       ``aud_ready`` low). The start is decided only when every condition
+       holds, so that frame does not start, where a free half would let it
+       run. Also three outstanding requests and one overrun, the half freed
+       while ``STOP`` holds, ``STOP`` cleared with the word still bad, and
+       ``STOP`` cleared while the half is busy.
+   * - ``ded_audio_reset``
+     - ``+test=reset_aud +seed=4 +then=ded_audio_reset``
+     - ``aud_rst_n`` asserted early in a frame that reads a bad word, with
+       ``DED_STOP`` set. The queue is dropped and the frame runs on, counts
+       the error and sets ``STOP``. ``CTRL``, ``DED_COUNT``,
+       ``DED_ADDRESS``, ``TABLE_VALID`` and the voice words are kept, the
+       first answers after the reset are zeros, the next request waits
+       behind ``STOP``, and ``DED_STOP`` still works afterwards.
+
+The specification is silent on two points these tests rely on. The
+registers of the core keep their values through an audio reset (the
+``aud_rst_n`` row of *Resets* does not list them, and ``CTRL`` is cleared
+by core reset), and a frame that the lane finishes during an audio reset
+counts its errors. Each new test was seen to fail on a design changed for
+it in a scratch copy: the even word's location recorded when both words
+fail (``ded_both``), an audio reset that clears ``CTRL``
+(``ded_audio_reset``), and ``STOP`` judged only at the frame's last issue
+(``ded_half``).
+
+Same-cycle rules
+~~~~~~~~~~~~~~~~
+
+A write to ``CTRL`` or ``DED_COUNT`` reaches the core through the FIFO's
+synchronizer, so no port-level test can place it in the cycle of a double
+error, and the interface leaves that order free at the ports. The unit
+bench ``tb/unit/wto_config_tb.sv`` drives ``wto_config`` alone, finds the
+cycle in which a write takes effect and places the error in it, one cycle
+before and one after, with one and two errors and with ``DED_STOP`` clear
+(106 checks). With ``DED_STOP`` set before a ``CTRL`` write, ``STOP`` ends
+at 1 whatever the write says. A ``DED_COUNT`` clear in the error's cycle
+loses that cycle's count, ``DED_ADDRESS`` still records the word, and
+``STOP`` is still set. ``make unit`` runs the bench in Icarus, and
+``make unit-faults`` and the sign-off faults check plant three faults that
+it must fail:
+
+==========================================  =====================================
+fault                                       what the unit bench reads
+==========================================  =====================================
+``tests/cases/faults/write_wins.patch``     ``CTRL`` 2 where 3 is expected
+``tests/cases/faults/clear_keeps_count``    ``DED_COUNT`` 1 where 0 is expected
+``tests/cases/faults/clear_masks_stop``     ``CTRL`` 2 where 3 is expected
+==========================================  =====================================
+
+The sign-off command also runs the unit bench as an extra bench in
+coverage and mutants. It is a bench of another top, so it adds nothing to
+the mutants of ``dockage_wto``, and it does not count at a release.
+
+Weaknesses of the ``DED_STOP`` tests: they use table set 0 and voices 30,
+106, 107 and 119 only. ``ded_half`` reaches its overrun by waiting for the
+lane to go idle and 20 ``aud_clk`` cycles more, so a much slower handover
+would give two overruns and fail the test. After its refused request the
+bench's request count runs one ahead of the design's numbering until the
+next core or audio reset, so any test chained after it must start with one.
 
 Not covered by the bench
 ------------------------

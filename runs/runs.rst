@@ -245,9 +245,36 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC 0, LVS clean on both; release 1.2 SIGNOFF PASS (31 passed); release 1.1 SIGNOFF OPEN on the power goal (53.95 mW)
      - 674,403 (both)
+   * - base-2
+     - commit 1197333 (the release 2.0 source: release 1.2's function with ``ID`` 0x5754_4F03, 27,871 cells) from a clean checkout beside the locked limits, 8 threads; stopped at the routing stage's bound (-0.653 ns at global route), continued at aec48d7 from the routing stage
+     - final layout, views, whole sign-off
+     - +0.897 (sign-off)
+     - 0
+     - +0.068 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; SIGNOFF OPEN on the power goal alone (53.64 mW); own SRAM access power 35.40 mW against the check's 24.26 mW
+     - 673,721
+   * - bench-2
+     - commit fc47873's bench (``ded_both``, ``ded_half``, ``ded_audio_reset``) and faults on base-2's netlists
+     - sign-off design, bench, gatesim, coverage, mutants, faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - bench 17 of 17, gatesim 24 of 24, coverage 99.9%/98.9%, mutants 29/30 and 17/20, faults 3 of 3
+     - not run
 
 Records
 -------
+
+* *Baseline of release 2.0* (base-2, bench-2): the stop at global route,
+  every sign-off and own figure beside release 1.2's, power by class and
+  unit, the SRAM power by access, and the new bench on the baseline's
+  netlists.
+
+* *Power budget of release 2.0* (base-2): each item of the plan's budget
+  measured under the sign-off power check's own setup, the cloning
+  break-even, and the calibration of the clock-power estimate.
 
 * *Release 1.2 sign-off* (base-1, eco-1, eco-2, release-6): the base and
   its digest, the plan and routing of the changed nets, the trials of the

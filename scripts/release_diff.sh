@@ -3,7 +3,8 @@
 # Release 1.2 is the release 1.1 source with the patches of its eco/ folder,
 # applied by that commit's own 'make eco-src'. This script checks the commit
 # out into a scratch folder, runs that target there, and writes a unified diff
-# of rtl/, model/, tb/ and the bench cases against the checkout to OUTPUT.
+# of rtl/, model/, tb/, the unit bench of wto_config and the bench cases
+# against the checkout to OUTPUT.
 # It exits 1 when the commit cannot be built or a folder is missing.
 #   scripts/release_diff.sh COMMIT SCRATCH OUTPUT
 set -u -o pipefail
@@ -23,12 +24,16 @@ test -d "$scratch/build/eco/cases" || { echo "release_diff: FAIL no cases of the
   for folder in rtl model tb; do
     diff -ru --exclude=__pycache__ "$patched/$folder" "$root/$folder"
   done
+  if [ -f "$scratch/eco/unit/wto_config_tb.sv" ]; then
+    diff -u "$scratch/eco/unit/wto_config_tb.sv" "$root/tb/unit/wto_config_tb.sv"
+  fi
   for case in "$scratch"/build/eco/cases/*.hex; do
     diff -u "$case" "$root/tests/cases/$(basename "$case")"
   done
   ls "$root"/tests/cases/*.hex | while read -r case; do
     test -f "$scratch/build/eco/cases/$(basename "$case")" || echo "only in this checkout: tests/cases/$(basename "$case")"
   done
-} | sed -e "s#$scratch/build/eco/src/#release-1.2/#g" -e "s#$scratch/build/eco/#release-1.2/#g" -e "s#$root/#head/#g" \
+} | sed -e "s#$scratch/build/eco/src/#release-1.2/#g" -e "s#$scratch/build/eco/#release-1.2/#g" -e "s#$scratch/#release-1.2/#g" \
+    -e "s#$root/#head/#g" \
     -e 's#^\(---\|+++\) \([^	]*\)	.*#\1 \2#' > "$output"
 echo "release_diff: $(grep -c '^diff\|^---' "$output") file headers, $(grep -c '^[-+][^-+]' "$output") changed lines; see $output"
