@@ -79,6 +79,17 @@ unit bench                  63 checks of commit aec48d7, write-wins fault caught
 Core skew rose from release 1.2's 0.527 ns to 0.557 ns, 43 ps inside the
 0.6 ns limit. The macros are the earliest sinks, as before.
 
+The fail tests of the metal-change machinery ran at commit 2de096f on this
+run's GDS after the run (``make eco-base-check-test mask-report-test``)::
+
+    gds_digest: PASS 34 layers equal to build/metal/tests/base.digest
+    eco-base-check-test: a shape added on Metal2 was found
+    eco-base-check-test: a shape added on Activ was found
+    eco-base-check-test: PASS
+    mask_report: FAIL 5 frozen layers differ: Activ.drawing, GatPoly.drawing, Cont.drawing, pSD.drawing, NWell.drawing
+    mask-report-test: a moved cell fails the report
+    mask-report-test: PASS
+
 Power by class and unit
 -----------------------
 
