@@ -91,8 +91,8 @@ exclusive-or of the two GDS files layer by layer in run release-6. The
 outline, pins, ports, supplies, clock tree, modes and constraints are those
 of release 1.1, and every cell keeps its master, place and orientation.
 
-The change uses 13 spare cells in four groups (``make eco-spares``, run
-release-6):
+The change uses 13 spare cells in four groups (``make eco-spares`` at
+commit b61923f, run release-6):
 
 =====  =====================================  =================================================
 group  cells used                             function
@@ -118,8 +118,9 @@ One more change is seen at the pins only through timing. Each of
 buffer. The registers now drive their output buffers directly, and the four
 repeaters carry the inputs of the ID correction from the AHB slave to group
 01, since no group lies within reach of the slave. The pins still leave
-through their output buffers. ``make eco-views`` writes the views of release
-1.2 from its layout into ``build/eco/views``, ``make eco-check-views`` reads
+through their output buffers. At commit b61923f, ``make eco-views`` writes
+the views of release 1.2 from its layout into ``build/eco/views``,
+``make eco-check-views`` reads
 them back, and ``make eco-integration-tables`` writes the tables of these
 notes for it. Its figures beside release 1.1's, from run release-6:
 
