@@ -32,7 +32,7 @@ head's layout is the baseline of the power work, not a candidate.
 | model and data cases | `model/`, `tests/cases` (`make cases`) | the model differs in `ID` and in its stale-case test, which now copies only the `.hex` cases and passes (13 of 13); of the five cases only `pages.hex` differs from release 1.2's, in the `ID` word (from release 1.1's also in the `CTRL` read of 3) |
 | bench | `tb/`, `design.json` | release 1.2's patched bench reading `tests/cases`, expecting 0x5754_4F03; `ded_stop`, and the new `ded_both`, `ded_half` and `ded_audio_reset`, run after tests of related runs, so the bench keeps twelve runs |
 | same-cycle rules of `CTRL` and `DED_COUNT` writes with a double error | `tb/unit/wto_config_tb.sv`, `tests/cases/faults/`, `make unit`, `make unit-faults` | 106 checks; three planted faults, each failing the unit bench in `make unit-faults` and in the sign-off faults check |
-| SRAM power by access | `make sram-power` (`scripts/sram_power.py`), `make sram-power-test` | the sign-off power check counts the square of each macro's access rate; the own count gives 35.40 mW for the eight macros where the check gives 24.26 mW (`signoff/pending`, row `own:power:sram_access`) |
+| SRAM power by access | `make sram-power` (`scripts/sram_power.py`), `make sram-power-test` | the sign-off power check counts the square of each macro's access rate; the own count gives 35.40 mW for the eight macros where the check gives 24.26 mW (`tb/pending`, row `own:power:sram_access`) |
 | power budget of the power work | `make power-budget` (`flow/budget.mk`), `runs/power_budget.rst` | the items that keep every slew and skew limit give 1.61 mW at sign-off (36% of 4.45 mW), about 2.1 mW with gate cloning; the budget cannot be shown to reach 4.45 mW on the baseline |
 | baseline | run base-2 | SIGNOFF OPEN (29 passed, the power goal open at 53.64 mW); every own check passed; figures below |
 | release 1.2's patches, configuration and base digest | commit b61923f | retired from the head; `make eco-src` and the release 1.2 sign-off run from that commit |
@@ -80,7 +80,7 @@ check passing.
 Open:
 
 * Power: the baseline draws 53.64 mW over the workload frames against the
-  goal of at most 49.5 mW (`signoff/pending`). The measured budget
+  goal of at most 49.5 mW (`tb/pending`). The measured budget
   (`runs/power_budget.rst`) reaches 1.61 mW with the items that keep every
   slew and skew limit (weaker leaves and balancing cells, gating of two
   ungated groups, held macro addresses), about 2.1 mW with gate cloning,
@@ -91,7 +91,7 @@ Open:
   budget therefore does not reach the 4.45 mW that the plan asks for before
   layout trials.
 * The sign-off power check counts the square of each SRAM's access rate
-  (`signoff/pending`, `own:power:sram_access`, a limit of the command). On
+  (`tb/pending`, `own:power:sram_access`, a limit of the command). On
   the baseline it gives the eight macros 24.26 mW where their accesses
   draw 35.40 mW, so the block draws about 64.8 mW over the frames. The
   goal stays on the sign-off figure, and the integration notes give both.
