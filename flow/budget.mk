@@ -101,3 +101,65 @@ power-budget-test:
 	  fi; \
 	done; \
 	test $$failed -eq 0 && echo "power-budget-test: PASS"
+
+# the budget restated by unit, net class and the limits, from the outputs of
+# power-budget, the final netlist and a slow-corner SPEF of the same layout
+RESTATED_DIR ?= $(BUILD_DIR)/restated
+RESTATED_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+RESTATED_SLOW_SPEF ?= $(BUDGET_SLOW_SPEF)
+RESTATED_NEEDED_MW ?= 4.14
+RESTATED_RUN ?= base-2
+RESTATED_ARGS = --export $(BUDGET_DIR)/export --slew $(BUDGET_DIR)/slew.tsv --budget $(BUDGET_DIR)/budget.json \
+  --netlist $(RESTATED_NETLIST) --rtl rtl --liberty $(firstword $(TYPICAL_LIBS)) \
+  $(foreach lib,$(wordlist 2,$(words $(TYPICAL_LIBS)),$(TYPICAL_LIBS)),--macro-liberty $(lib)) \
+  --slow-liberty $(firstword $(SLOW_LIBS)) --needed $(RESTATED_NEEDED_MW) --run $(RESTATED_RUN) \
+  --members-out $(RESTATED_DIR)/members.tsv --output $(RESTATED_DIR)/restated.rst --json $(RESTATED_DIR)/restated.json
+
+.PHONY: power-restated power-restated-test
+
+power-restated:
+	@mkdir -p $(RESTATED_DIR)
+	@test -f $(RESTATED_SLOW_SPEF) || { echo "power-restated: FAIL no slow-corner SPEF $(RESTATED_SLOW_SPEF)"; exit 1; }
+	@$(PYTHON_EXE) scripts/power_restated.py $(RESTATED_ARGS) > /dev/null
+	@awk -F'\t' 'NR == 1 || $$1 == "branch_buf4" || $$1 == "tree_combined"' $(BUDGET_DIR)/export/whatif_members.tsv \
+	  | cat $(RESTATED_DIR)/members.tsv - | awk 'NR == 1 || $$1 != "scenario"' > $(RESTATED_DIR)/slew_members.tsv
+	@start=$$(date +%s); \
+	ODB=$(BUDGET_ODB) LIBERTY="$(SLOW_LIBS)" SPEF=$(RESTATED_SLOW_SPEF) SDC=$(SDC) \
+	  MEMBERS=$(RESTATED_DIR)/slew_members.tsv OUT=$(RESTATED_DIR)/slew.tsv \
+	  $(OPENROAD) -no_init -no_splash -threads $(BUDGET_THREADS) -exit scripts/budget_slew.tcl \
+	  > $(RESTATED_DIR)/slew.log 2>&1; \
+	grep "^budget_slew" $(RESTATED_DIR)/slew.log; \
+	grep -q "budget_slew: PASS" $(RESTATED_DIR)/slew.log || exit 1; \
+	echo "power-restated: slow corner $$(( $$(date +%s) - start )) s"
+	@$(PYTHON_EXE) scripts/power_restated.py $(RESTATED_ARGS) --restated-slew $(RESTATED_DIR)/slew.tsv
+	@cat $(RESTATED_DIR)/restated.rst
+
+# as power-budget-test, on the cases of tests/cases/power_budget_restated
+RESTATED_CASES = $(sort $(filter-out good,$(notdir $(wildcard tests/cases/power_budget_restated/*))))
+RESTATED_TEST_DIR = $(BUILD_DIR)/restated_test
+
+power-restated-test:
+	@test -n "$(RESTATED_CASES)" || { echo "power-restated-test: FAIL no case"; exit 1; }
+	@failed=0; \
+	for case in good $(RESTATED_CASES); do \
+	  work=$(RESTATED_TEST_DIR)/$$case; rm -rf $$work; mkdir -p $$work; \
+	  cp -r tests/cases/power_budget_restated/good/. $$work/; \
+	  if [ $$case != good ]; then \
+	    cp -r tests/cases/power_budget_restated/$$case/. $$work/; \
+	    if [ -f $$work/remove ]; then (cd $$work && xargs rm -f < remove); fi; \
+	  fi; \
+	  if output=$$($(PYTHON_EXE) scripts/power_restated.py --export $$work/export --slew $$work/slew.tsv \
+	       --budget $$work/budget.json --netlist $$work/final.v --rtl $$work/rtl \
+	       --liberty $(firstword $(TYPICAL_LIBS)) --slow-liberty $(firstword $(SLOW_LIBS)) \
+	       --restated-slew $$work/restated_slew.tsv --output $$work/restated.rst 2>&1); then \
+	    if [ $$case = good ]; then echo "power-restated-test: good passed: $$(echo "$$output" | tail -1)"; \
+	    else echo "power-restated-test: FAIL $$case was accepted"; failed=1; fi; \
+	  elif [ $$case = good ]; then \
+	    echo "power-restated-test: FAIL the good case was refused: $$output"; failed=1; \
+	  elif echo "$$output" | grep -qF "$$(cat $$work/says)"; then \
+	    echo "power-restated-test: $$case refused: $$output"; \
+	  else \
+	    echo "power-restated-test: FAIL $$case refused for another reason: $$output"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "power-restated-test: PASS"
