@@ -60,15 +60,21 @@ foreach inst [$block getInsts] {
 }
 
 # Left to choose, the tree builder made every branch and repeater a buf_16
-# (985 of them, 60% of the tree's power in trial tree-base). buf_8 branches
-# every 200 um on the Metal4/Metal5 trunks and buf_2 leaves kept skew and
-# slew and took a third off the tree's power (trials tree-1 to tree-9).
+# (985 of them, 60% of the tree's power in trial tree-base). Its root buffer
+# is also the buffer of every branch point below a gate, and in the gated
+# trees those drive the registers' clusters themselves: with a buf_8 root,
+# 898 of the 1,021 leaves came out buf_8 whatever the list and the clustering
+# buffer (runs tree-20 and tree-21). Swapping them afterwards unbalanced the
+# tree by up to 0.9 ns, so the builder is given the weaker cell throughout,
+# and the slew walk below strengthens only the nets that need it.
+set builder_cell sg13g2_buf_4
+set delay_cell sg13g2_buf_2
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
-  -tree_buf sg13g2_buf_8 \
-  -sink_clustering_buffer sg13g2_buf_2 \
+  -buf_list $builder_cell \
+  -root_buf $builder_cell \
+  -tree_buf $builder_cell \
+  -sink_clustering_buffer $builder_cell \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -81,6 +87,24 @@ set_propagated_clock [all_clocks]
 # the tree builder leaves its buffers where it wants them; the walk below
 # works on legal places
 detailed_placement
+
+# cells of the built tree, leaves being those that drive registers
+set census [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)} [$inst getName] -> origin]} {
+    continue
+  }
+  set role inner
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set role leaf
+    }
+  }
+  dict incr census "$origin $role [[$inst getMaster] getName]"
+}
+dict for {key count} $census {
+  puts "built tree: $key $count"
+}
 
 # The tree builder gave the roots of four small gated trees 16 leaves, twice
 # the library's fanout limit, which sign-off holds on clock nets too (run
@@ -226,7 +250,7 @@ proc delay_early_branches {clock target step} {
         continue
       }
       if {$early} {
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load -location [pin_location $load] \
+        insert_buffer -buffer_cell $::delay_cell -load_pins $load -location [pin_location $load] \
           -buffer_name clkdelay -net_name clkdelay_net
         incr inserted
       }
@@ -339,7 +363,7 @@ foreach name [dict keys $sram_nets] {
     if {[get_property $output arrival_max_rise] >= $sram_earliest} {
       break
     }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $input -location [pin_location $input] \
+    insert_buffer -buffer_cell $delay_cell -load_pins $input -location [pin_location $input] \
       -buffer_name clkdelay -net_name clkdelay_net
     detailed_placement
     estimate_parasitics -placement

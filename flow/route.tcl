@@ -60,6 +60,18 @@ estimate_parasitics -global_routing
 report_stage route
 file rename -force $build_dir/route/figures.rpt $build_dir/route/figures_repaired.rpt
 
+# clock-tree trials stop here, after the hold cells that they cause exist
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  sta::redirect_file_begin $build_dir/route/latency.rpt
+  foreach scene {slow fast} {
+    sta::report_line "scene $scene"
+    report_clock_latency -scenes $scene -clock core_clk
+  }
+  sta::redirect_file_end
+  write_db $build_dir/route/global.odb
+  exit
+}
+
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas -report_file $build_dir/route/antennas_global.rpt
 
