@@ -100,20 +100,23 @@ signoff: all
 	exit $$status
 
 # the test command: the model's self-test, the bench, coverage and mutants,
-# the unit bench and its faults, the flow through global placement, early
-# sign-off on the placed database, and the floorplan and scan checks
+# the unit bench and its faults, the power tools' tests, the flow through
+# placement, early sign-off on the placed database, and the floorplan and
+# scan checks with the floorplan check's spare test
 CI_STEPS = "$(PYTHON) model/test_model.py" \
            "signoff run signoff/$(DESIGN).toml -j 8 --only lock,design,bench,coverage,mutants,faults" \
            "$(MAKE) unit" \
            "$(MAKE) unit-faults" \
            "$(MAKE) sram-power-test" \
            "$(MAKE) power-budget-test" \
+           "$(MAKE) power-restated-test" \
            "$(MAKE) place" \
            "$(MAKE) check-place" \
            "$(MAKE) check-reset" \
            "$(MAKE) check-scan SCAN_ODB=$(PLACE_ODB)" \
            "signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB)" \
-           "$(MAKE) check-floorplan"
+           "$(MAKE) check-floorplan" \
+           "$(MAKE) check-floorplan-spare-test"
 
 ci:
 	@passed=0; failed=0; \

@@ -121,3 +121,42 @@ power-breakdown-test: scripts/power_breakdown.py
 	  fi; \
 	done; \
 	test $$failed -eq 0 && echo "power-breakdown-test: PASS"
+
+# The floorplan check on the placed database and on two bad copies of it, one
+# with an output buffer register moved far from every spare group and one with
+# an end group's hclk flop on core_clk. The target passes only when the
+# database passes and each copy is refused for its own fault.
+SPARE_TEST_ODB ?= $(BUILD_DIR)/place/dockage_wto.odb
+SPARE_TEST_DIR = $(CHECKS_DIR)/spares
+SPARE_BAD_CASES = far_register:"register u_outbuf.aud_valid_reg of aud_clk" \
+                  wrong_clock:"is clocked from core_clk, not hclk"
+
+.PHONY: check-floorplan-spare-test
+
+check-floorplan-spare-test: $(SPARE_TEST_ODB) scripts/check_floorplan.tcl tests/cases/spares/bad_spares.tcl
+	@mkdir -p $(SPARE_TEST_DIR); failed=0; \
+	BUILD_DIR=$(BUILD_DIR) ODB=$(SPARE_TEST_ODB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(SPARE_TEST_DIR)/good.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|check_floorplan)" $(SPARE_TEST_DIR)/good.log; \
+	if [ $$status -eq 0 ] && grep -q "^check_floorplan: passed" $(SPARE_TEST_DIR)/good.log; then \
+	  echo "check-floorplan-spare-test: $(SPARE_TEST_ODB) passes"; \
+	else echo "check-floorplan-spare-test: FAIL $(SPARE_TEST_ODB) does not pass, see $(SPARE_TEST_DIR)/good.log"; failed=1; fi; \
+	for case in $(SPARE_BAD_CASES); do \
+	  name=$${case%%:*}; expected=$${case#*:}; copy=$(SPARE_TEST_DIR)/$$name.odb; log=$(SPARE_TEST_DIR)/$${name}_check.log; \
+	  rm -f $$copy; \
+	  ODB=$(SPARE_TEST_ODB) CASE=$$name OUT=$$copy $(OPENROAD) -no_init -exit tests/cases/spares/bad_spares.tcl \
+	    > $(SPARE_TEST_DIR)/$$name.log 2>&1; \
+	  if [ $$? -ne 0 ] || [ ! -s $$copy ]; then \
+	    echo "check-floorplan-spare-test: FAIL no copy for $$name, see $(SPARE_TEST_DIR)/$$name.log"; failed=1; continue; \
+	  fi; \
+	  grep "^bad spares:" $(SPARE_TEST_DIR)/$$name.log; \
+	  BUILD_DIR=$(BUILD_DIR) ODB=$$copy $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "check-floorplan-spare-test: FAIL $$name was accepted"; failed=1; \
+	  elif grep "^FAIL" $$log | grep -q -F "$$expected"; then \
+	    echo "check-floorplan-spare-test: $$name refused: $$(grep '^FAIL' $$log | grep -F "$$expected" | head -1)"; \
+	  else \
+	    echo "check-floorplan-spare-test: FAIL $$name refused for another reason: $$(grep -m1 -E '^(FAIL|Error)' $$log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "check-floorplan-spare-test: PASS"

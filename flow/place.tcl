@@ -211,24 +211,27 @@ proc spare_domain {x y} {
   return [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
 }
 
-# the group's cells side by side in the row nearest its site
+# A group's cells side by side in the row nearest its site, in the order
+# given. Each flop is {role clock reset}: clocked from the domain's port, D
+# from its own Q, and reset from the reset net, or from the group's tie-high
+# where there is none.
 set spare_cells {
   inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
   mux sg13g2_mux2_1 buf sg13g2_buf_1 flop sg13g2_sdfrbpq_1 low sg13g2_tielo high sg13g2_tiehi
 }
 set spare_ties {
   low {zero L_LO {inv0 A inv1 A buf A nor A nor B mux S}}
-  high {one L_HI {nand A nand B mux A0 mux A1 flop RESET_B}}
+  high {one L_HI {nand A nand B mux A0 mux A1}}
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 set supply(VDD) [$block findNet VDD]
 set supply(VSS) [$block findNet VSS]
-set group 0
-foreach site [lsort -real -index 0 $spare_sites] {
-  lassign $site x y
-  set prefix [format spare_%02d $group]
+set spare_flops {}
+
+proc add_spare_group {prefix x y cells flops} {
+  global block dbu site_width spare_ties scan_enable supply spare_flops
   set width 0
-  foreach {role master} $spare_cells {
+  foreach {role master} $cells {
     set cell($role) [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$role]
     incr width [[$cell($role) getMaster] getWidth]
   }
@@ -247,38 +250,281 @@ foreach site [lsort -real -index 0 $spare_sites] {
   }
   set row_box [$row_found getBBox]
   set left [expr {[$row_box xMin] + (round($x * $dbu) - $width / 2 - [$row_box xMin]) / $site_width * $site_width}]
-  foreach {role master} $spare_cells {
+  foreach {role master} $cells {
     $cell($role) setOrient [$row_found getOrient]
     $cell($role) setLocation $left [$row_box yMin]
     $cell($role) setPlacementStatus PLACED
     incr left [[$cell($role) getMaster] getWidth]
   }
 
-  # ties, own state, clock and scan enable
+  # ties, own state, clock, reset and scan enable
   foreach {tie wiring} $spare_ties {
     lassign $wiring level output pins
-    set net [odb::dbNet_create $block ${prefix}_$level]
-    [$cell($tie) findITerm $output] connect $net
+    set net($level) [odb::dbNet_create $block ${prefix}_$level]
+    [$cell($tie) findITerm $output] connect $net($level)
     foreach {role pin} $pins {
-      [$cell($role) findITerm $pin] connect $net
+      [$cell($role) findITerm $pin] connect $net($level)
     }
   }
-  set state [odb::dbNet_create $block ${prefix}_state]
-  [$cell(flop) findITerm Q] connect $state
-  [$cell(flop) findITerm D] connect $state
-  set clock [spare_domain $x $y]
-  [$cell(flop) findITerm CLK] connect [[$block findBTerm $clock] getNet]
-  [$cell(flop) findITerm SCE] connect $scan_enable
+  foreach flop $flops {
+    lassign $flop role clock reset
+    set state [odb::dbNet_create $block ${prefix}_[string map {flop state} $role]]
+    [$cell($role) findITerm Q] connect $state
+    [$cell($role) findITerm D] connect $state
+    [$cell($role) findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    [$cell($role) findITerm SCE] connect $scan_enable
+    if {$reset eq ""} {
+      [$cell($role) findITerm RESET_B] connect $net(one)
+    } elseif {[$block findNet $reset] ne "NULL"} {
+      [$cell($role) findITerm RESET_B] connect [$block findNet $reset]
+    } else {
+      error "no reset net $reset for ${prefix}_$role"
+    }
+    set box [$cell($role) getBBox]
+    lappend spare_flops [list $clock [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$cell($role) getName]]
+  }
 
   # global_connect skips dont_touch cells, so their supplies are joined here
-  foreach {role master} $spare_cells {
+  foreach {role master} $cells {
     [$cell($role) findITerm VDD] connect $supply(VDD)
     [$cell($role) findITerm VSS] connect $supply(VSS)
-    if {$role ne "flop"} {
+    if {![string match flop* $role]} {
       $cell($role) setDoNotTouch 1
     }
   }
+}
+
+set group 0
+foreach site [lsort -real -index 0 $spare_sites] {
+  lassign $site x y
+  add_spare_group [format spare_%02d $group] $x $y $spare_cells [list [list flop [spare_domain $x $y] {}]]
   incr group
+}
+
+# Groups at the west and east ends, for the registers of the AHB slave, of
+# the configuration unit's read return (engine_rdata, read_data and
+# read_acknowledge) and of the output buffer that no channel flop of their
+# own domain reaches. Such a group takes a flop for each domain with
+# registers within reach, reset by the domain's synchronized reset.
+set end_pattern {^(u_ahb\.|u_outbuf\.|u_config\.(engine_rdata|read_data|read_acknowledge)(_reg$|\\\[))}
+set domain_resets {core_clk core_reset_n hclk hclk_reset_n aud_clk aud_reset_n}
+set end_flops {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst findITerm SCD] ne "NULL" && [regexp $end_pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend end_flops [list [get_name $clock] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [$inst getName]]
+    }
+  }
+}
+
+proc nearest_spare {clock x y} {
+  set best 1e9
+  foreach flop $::spare_flops {
+    lassign $flop spare_clock sx sy
+    if {$spare_clock eq $clock} {
+      set best [expr {min($best, hypot($sx - $x, $sy - $y))}]
+    }
+  }
+  return $best
+}
+
+# The clock tree stage moves a register of hclk or aud_clk that lies over
+# 1 mm from its domain's centre to that centre (the audio reset synchronizers
+# sit by the west reset pins until then), so such registers give no end group
+# a flop of their domain.
+foreach clock {hclk aud_clk} {
+  set members [lsearch -all -inline -index 0 $domain_flops $clock]
+  set centre($clock) [list [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}] \
+    [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]]
+}
+set staying_flops {}
+foreach flop $domain_flops {
+  lassign $flop clock x y
+  if {[info exists centre($clock)] && abs($x - [lindex $centre($clock) 0]) + abs($y - [lindex $centre($clock) 1]) > 1000} {
+    continue
+  }
+  lappend staying_flops $flop
+}
+
+# Sites: for the register farthest from the middle of those left, the point
+# on a 10 um grid within reach of it that reaches the most others. The reach
+# is taken 10 um short, because the flops of a group sit up to 8.4 um beside
+# its site and the row can be 1.9 um off it, and the point lies another 20 um
+# closer to that register, so that its close neighbours are not left behind.
+set end_reach [expr {$spare_reach - 10.0}]
+set core_left [expr {double([$core_box xMin]) / $dbu}]
+set core_right [expr {double([$core_box xMax]) / $dbu}]
+set core_bottom [expr {double([$core_box yMin]) / $dbu}]
+set core_top [expr {double([$core_box yMax]) / $dbu}]
+set core_centre [expr {($core_left + $core_right) / 2.0}]
+set keepouts {}
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    lappend keepouts [list [expr {double([$box xMin] - [$halo xMin]) / $dbu}] [expr {double([$box yMin] - [$halo yMin]) / $dbu}] \
+      [expr {double([$box xMax] + [$halo xMax]) / $dbu}] [expr {double([$box yMax] + [$halo yMax]) / $dbu}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# a site stays a group's width clear of the core's ends and the keep-outs,
+# since its row must reach that far on both sides
+set clearance 60.0
+set end_sites {}
+foreach side {west east} {
+  set pending {}
+  foreach flop $end_flops {
+    lassign $flop clock x y
+    if {($x < $core_centre) == ($side eq "west") && [nearest_spare $clock $x $y] > $spare_reach} {
+      lappend pending $flop
+    }
+  }
+  while {[llength $pending] > 0} {
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap flop $pending {lindex $flop 1}]] / [llength $pending]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap flop $pending {lindex $flop 2}]] / [llength $pending]}]
+    set outer {}
+    set outer_distance -1
+    foreach flop $pending {
+      set distance [expr {hypot([lindex $flop 1] - $middle_x, [lindex $flop 2] - $middle_y)}]
+      if {$distance > $outer_distance} {
+        set outer $flop
+        set outer_distance $distance
+      }
+    }
+    lassign $outer - outer_x outer_y
+    set best {}
+    set best_count 0
+    set steps [expr {int($end_reach / 10.0)}]
+    for {set i -$steps} {$i <= $steps} {incr i} {
+      for {set j -$steps} {$j <= $steps} {incr j} {
+        set x [expr {$outer_x + 10.0 * $i}]
+        set y [expr {$outer_y + 10.0 * $j}]
+        if {hypot($x - $outer_x, $y - $outer_y) > $end_reach - 20.0 || $x < $core_left + $clearance || $x > $core_right - $clearance
+            || $y < $core_bottom + 4.0 || $y > $core_top - 8.0} {
+          continue
+        }
+        set open_site 1
+        foreach keepout $keepouts {
+          lassign $keepout left bottom right top
+          if {$x > $left - $clearance && $x < $right + $clearance && $y > $bottom - 8.0 && $y < $top + 4.0} {
+            set open_site 0
+            break
+          }
+        }
+        if {!$open_site} {
+          continue
+        }
+        set count 0
+        foreach flop $pending {
+          if {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y) <= $end_reach} {
+            incr count
+          }
+        }
+        if {$count > $best_count} {
+          set best [list $x $y]
+          set best_count $count
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no free site for a spare group within reach of [lindex $outer 3]"
+    }
+    lassign $best site_x site_y
+    lappend end_sites [list $side $site_x $site_y]
+    set remaining {}
+    foreach flop $pending {
+      if {hypot([lindex $flop 1] - $site_x, [lindex $flop 2] - $site_y) > $end_reach} {
+        lappend remaining $flop
+      }
+    }
+    set pending $remaining
+  }
+}
+
+# the flops stand in the middle of the row, four gates on one side and the
+# mux and the ties on the other, with the buffer making up the difference
+set before_flops {inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1 buf sg13g2_buf_1}
+set after_flops {mux sg13g2_mux2_1 low sg13g2_tielo high sg13g2_tiehi}
+foreach site $end_sites {
+  lassign $site side x y
+  set domains {}
+  foreach flop $staying_flops {
+    lassign $flop clock fx fy
+    if {$clock ni $domains && hypot($fx - $x, $fy - $y) <= $spare_reach} {
+      lappend domains $clock
+    }
+  }
+  set cells $before_flops
+  set flops {}
+  foreach clock [lsort $domains] {
+    lappend cells flop_$clock sg13g2_sdfrbpq_1
+    lappend flops [list flop_$clock $clock [dict get $domain_resets $clock]]
+  }
+  lappend cells {*}$after_flops
+  set prefix [format spare_%02d $group]
+  add_spare_group $prefix $x $y $cells $flops
+  puts [format "spare cells: %s end group %s at (%.1f, %.1f) with flops of %s" $side $prefix $x $y [join [lsort $domains] ", "]]
+  incr group
+}
+
+# every register of the ends within reach of a spare flop of its domain, and
+# no spare flop of hclk or aud_clk where the clock tree stage would move it
+set worst [dict create]
+foreach flop $end_flops {
+  lassign $flop clock x y name
+  set unit [lindex [split $name .] 0]
+  set distance [nearest_spare $clock $x $y]
+  if {$distance > $spare_reach} {
+    error [format "%s of %s is %.1f um from the nearest spare flop of its domain" $name $clock $distance]
+  }
+  if {![dict exists $worst $unit] || $distance > [lindex [dict get $worst $unit] 0]} {
+    dict set worst $unit [list $distance $name]
+  }
+}
+dict for {unit entry} $worst {
+  puts [format "spare cells: %s, farthest register %s at %.1f um from a spare flop of its domain" $unit {*}[lreverse $entry]]
+}
+foreach clock {hclk aud_clk} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  foreach flop $spare_flops {
+    lassign $flop spare_clock - - name
+    if {$spare_clock eq $clock} {
+      lassign [[$block findInst $name] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  foreach flop $spare_flops {
+    lassign $flop spare_clock - - name
+    if {$spare_clock eq $clock} {
+      lassign [[$block findInst $name] getLocation] x y
+      if {abs($x - $sum_x / $count) + abs($y - $sum_y / $count) > 1000 * $dbu} {
+        error "$name lies over 1 mm from the centre of $clock"
+      }
+    }
+  }
 }
 
 source flow/scan_stitch.tcl

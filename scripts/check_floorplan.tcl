@@ -513,15 +513,23 @@ if {$stitched == 0 && !$placed} {
 # within reach of a group
 # groups are laid out for 150 um; legalisation moves them by a few microns
 set spare_reach 160.0
-set spare_masters {
+set spare_gates {
   inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_nor2_1
-  mux sg13g2_mux2_1 buf sg13g2_buf_1 flop sg13g2_sdfrbpq_1 low sg13g2_tielo high sg13g2_tiehi
+  mux sg13g2_mux2_1 buf sg13g2_buf_1 low sg13g2_tielo high sg13g2_tiehi
 }
+# repair may size a spare flop for the chain wire that it drives
+set spare_flop_masters {^sg13g2_sdfrbpq_[0-9]+$}
+set domain_resets {core_clk core_reset_n hclk hclk_reset_n aud_clk aud_reset_n}
 array unset spare
+array unset spare_flops
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(\d+)_([a-z0-9]+)$} [$inst getName] -> group role]} {
-    set spare($group,$role) $inst
+  if {[regexp {^spare_(\d+)_([a-z0-9_]+)$} [$inst getName] -> group role]} {
     set spare_groups($group) 1
+    if {[string match flop* $role]} {
+      lappend spare_flops($group) $role $inst
+    } else {
+      set spare($group,$role) $inst
+    }
   }
 }
 
@@ -533,28 +541,51 @@ proc tie_driven {net} {
   return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# the net behind buffers that drives a pin
+proc source_net {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
 set spare_faults 0
 set spare_centres {}
+set all_spare_flops {}
 foreach group [lsort [array names spare_groups]] {
   set complete 1
-  foreach {role master} $spare_masters {
+  foreach {role master} $spare_gates {
     if {![info exists spare($group,$role)] || [[$spare($group,$role) getMaster] getName] ne $master} {
       fail "spare group $group has no $master as $role"
       incr spare_faults
       set complete 0
     }
   }
+  if {![info exists spare_flops($group)]} {
+    fail "spare group $group has no flop"
+    incr spare_faults
+    set complete 0
+  }
   if {!$complete} {
     continue
   }
   set sum_x 0.0
   set sum_y 0.0
-  foreach {role master} $spare_masters {
-    set inst $spare($group,$role)
+  set count 0
+  foreach inst [concat [lmap {role master} $spare_gates {set spare($group,$role)}] [dict values $spare_flops($group)]] {
     set box [$inst getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    if {[lsearch -exact {flop low high} $role] >= 0} {
+    incr count
+  }
+  foreach {role master} $spare_gates {
+    set inst $spare($group,$role)
+    if {[lsearch -exact {low high} $role] >= 0} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -572,39 +603,164 @@ foreach group [lsort [array names spare_groups]] {
       incr spare_faults
     }
   }
-  set count [expr {[llength $spare_masters] / 2}]
   lappend spare_centres [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 
-  set flop $spare($group,flop)
-  set name [$flop getName]
-  set domain [clock_domain $flop]
-  if {$domain eq "none"} {
-    fail "spare flop $name is clocked from no clock port"
-    incr spare_faults
-  }
-  if {[$flop isDoNotTouch]} {
-    fail "spare flop $name is dont_touch, which stops the tree builder"
-    incr spare_faults
-  }
-  set state [[$flop findITerm Q] getNet]
-  if {$state eq "NULL" || [[$flop findITerm D] getNet] ne $state} {
-    fail "spare flop $name does not take D from its own Q"
-    incr spare_faults
-  }
-  if {![tie_driven [[$flop findITerm RESET_B] getNet]]
-      || [[[[driver_of [[$flop findITerm RESET_B] getNet]] getInst] getMaster] getName] ne "sg13g2_tiehi"} {
-    fail "spare flop $name has its reset on no tiehi cell"
-    incr spare_faults
-  }
-  if {[info exists in_chain($flop)] && [lindex $chain_clocks $in_chain($flop)] ne $domain} {
-    fail "spare flop $name of $domain is on chain $in_chain($flop)"
-    incr spare_faults
+  # A channel group's flop (role flop) takes the domain around it and its
+  # reset from the tie-high. An end group's flops (role flop_CLOCK) are one
+  # for each domain, each clocked, reset and chained in its own domain.
+  foreach {role flop} $spare_flops($group) {
+    set name [$flop getName]
+    set domain [clock_domain $flop]
+    if {![regexp $spare_flop_masters [[$flop getMaster] getName]]} {
+      fail "spare flop $name is a [[$flop getMaster] getName], not a sg13g2_sdfrbpq scan flop"
+      incr spare_faults
+      continue
+    }
+    if {$domain eq "none"} {
+      fail "spare flop $name is clocked from no clock port"
+      incr spare_faults
+    }
+    if {[$flop isDoNotTouch]} {
+      fail "spare flop $name is dont_touch, which stops the tree builder"
+      incr spare_faults
+    }
+    set state [[$flop findITerm Q] getNet]
+    if {$state eq "NULL" || [[$flop findITerm D] getNet] ne $state} {
+      fail "spare flop $name does not take D from its own Q"
+      incr spare_faults
+    }
+    if {$role eq "flop"} {
+      if {![tie_driven [[$flop findITerm RESET_B] getNet]]
+          || [[[[driver_of [[$flop findITerm RESET_B] getNet]] getInst] getMaster] getName] ne "sg13g2_tiehi"} {
+        fail "spare flop $name has its reset on no tiehi cell"
+        incr spare_faults
+      }
+    } elseif {[regexp {^flop_(.+)$} $role -> named] && [dict exists $domain_resets $named]} {
+      if {$domain ne $named} {
+        fail "spare flop $name is clocked from $domain, not $named"
+        incr spare_faults
+      }
+      set reset [source_net [$flop findITerm RESET_B]]
+      if {$reset eq "NULL" || [$reset getName] ne [dict get $domain_resets $named]} {
+        fail "spare flop $name is reset from [expr {$reset eq "NULL" ? "no net" : [$reset getName]}], not [dict get $domain_resets $named]"
+        incr spare_faults
+      }
+    } else {
+      fail "spare flop $name names no clock domain"
+      incr spare_faults
+    }
+    if {![info exists in_chain($flop)]} {
+      fail "spare flop $name is on no chain"
+      incr spare_faults
+    } elseif {[lindex $chain_clocks $in_chain($flop)] ne $domain} {
+      fail "spare flop $name of $domain is on chain $in_chain($flop)"
+      incr spare_faults
+    }
+    set box [$flop getBBox]
+    lappend all_spare_flops [list $domain [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $name]
   }
 }
 if {[array size spare_groups] == 0} {
   fail "no spare cell groups"
 } elseif {$spare_faults == 0} {
-  pass "[array size spare_groups] spare groups complete, gates tied with open outputs, flops on own state and clock"
+  pass "[array size spare_groups] spare groups complete, gates tied with open outputs, [llength $all_spare_flops] flops on own state, clock, reset and chain"
+}
+
+# Every register of the AHB slave, of the configuration unit's read return
+# (engine_rdata, read_data, read_acknowledge) and of the output buffer has a
+# spare flop of its own domain within the reach above, 150 um and the slack
+# for legalisation.
+set end_pattern {^(u_ahb\.|u_outbuf\.|u_config\.(engine_rdata|read_data|read_acknowledge)(_reg$|\\\[))}
+set end_registers 0
+set far_registers 0
+set worst [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || ![regexp $end_pattern [$inst getName]]} {
+    continue
+  }
+  incr end_registers
+  set domain [clock_domain $inst]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best 1e9
+  foreach flop $all_spare_flops {
+    lassign $flop spare_domain spare_x spare_y
+    if {$spare_domain eq $domain} {
+      set best [expr {min($best, hypot($spare_x - $x, $spare_y - $y))}]
+    }
+  }
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![dict exists $worst $unit] || $best > [lindex [dict get $worst $unit] 0]} {
+    dict set worst $unit [list $best [$inst getName]]
+  }
+  if {$best > $spare_reach} {
+    incr far_registers
+    if {$far_registers <= 5} {
+      if {$best < 1e9} {
+        fail [format "register %s of %s at (%.1f, %.1f) is %.1f um from the nearest spare flop of %s, over %.0f um" \
+          [$inst getName] $domain $x $y $best $domain $spare_reach]
+      } else {
+        fail [format "register %s of %s at (%.1f, %.1f) has no spare flop of %s" [$inst getName] $domain $x $y $domain]
+      }
+    }
+  }
+}
+if {$end_registers == 0} {
+  fail "no register of u_ahb, u_config or u_outbuf found"
+} elseif {$far_registers == 0} {
+  pass "$end_registers registers of u_ahb, the read return of u_config and u_outbuf within $spare_reach um of a spare flop of their domain"
+  dict for {unit entry} $worst {
+    puts [format "     %s: farthest %s at %.1f um" $unit [lindex $entry 1] [lindex $entry 0]]
+  }
+} else {
+  fail "$far_registers of $end_registers registers of u_ahb, u_config and u_outbuf have no spare flop of their domain within $spare_reach um"
+}
+
+# the clock tree stage moves a register of hclk or aud_clk over 1 mm from its
+# domain's centre, which must never be a spare flop
+set moved_spares 0
+foreach clock {hclk aud_clk} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]
+        && [clock_domain $inst] eq $clock} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    fail "no register of $clock"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set spares 0
+  foreach inst $members {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
+      if {$distance > 1000} {
+        fail [format "spare flop %s lies %.0f um from the centre of %s, where the clock tree stage moves it" [$inst getName] $distance $clock]
+        incr moved_spares
+      }
+    }
+  }
+  if {$spares == 0} {
+    fail "no spare flop of $clock"
+    incr moved_spares
+  }
+}
+if {$moved_spares == 0} {
+  pass "spare flops of hclk and aud_clk within 1 mm of their domain's centre"
 }
 
 # reach over the channel between the table row and the south row

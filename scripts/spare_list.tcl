@@ -101,12 +101,41 @@ proc chain_length {port} {
   }
 }
 
-# groups and their cells
+# reset net behind buffers, or the tie cell that drives it
+proc reset_source {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return $master
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return none
+}
+
+# groups and their cells; a channel group has one flop (flop), an end group
+# one for each domain (flop_CLOCK)
 set roles {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(\d+)_([a-z0-9]+)$} [$inst getName] -> group role]} {
+  if {[regexp {^spare_(\d+)_([a-z0-9_]+)$} [$inst getName] -> group role]} {
     lappend members($group) $inst
-    dict set roles $role [[$inst getMaster] getName]
+    set master [[$inst getMaster] getName]
+    if {[string match flop* $role]} {
+      lappend flops($group) $inst
+      set role flop
+    }
+    if {![dict exists $roles $role] || $master ni [dict get $roles $role]} {
+      dict lappend roles $role $master
+    }
+    dict incr uses $role
   }
 }
 if {[array size members] == 0} {
@@ -115,52 +144,53 @@ if {[array size members] == 0} {
 }
 set failures 0
 
-puts "Cells of every group:"
+puts "Cells of the groups:"
 puts ""
-puts "=====  ==================="
-puts "cell   master"
-puts "=====  ==================="
-dict for {role master} $roles {
-  puts [format "%-5s  %s" $role $master]
+puts "=====  ==================================  ====="
+puts "cell   master                              count"
+puts "=====  ==================================  ====="
+foreach role [lsort -command {apply {{a b} {
+  set order {inv0 inv1 nand nor mux buf flop low high}
+  expr {[lsearch $order $a] - [lsearch $order $b]}
+}}} [dict keys $roles]] {
+  puts [format "%-5s  %-34s  %5d" $role [join [dict get $roles $role] ", "] [dict get $uses $role]]
 }
-puts "=====  ==================="
+puts "=====  ==================================  ====="
 puts ""
 
-puts "Groups (location of the flip-flop's lower left corner):"
+puts "Flip-flops of the groups (location of the lower left corner):"
 puts ""
-puts "=====  =========  =========  ============  =====  ============"
-puts "group  x (um)     y (um)     domain        chain  place"
-puts "=====  =========  =========  ============  =====  ============"
+puts "=====  =========  =========  ============  ================  =====  ============"
+puts "group  x (um)     y (um)     domain        reset             chain  place"
+puts "=====  =========  =========  ============  ================  =====  ============"
+set flop_count 0
 foreach group [lsort [array names members]] {
-  set flop {}
-  foreach inst $members($group) {
-    if {[$inst findITerm SCD] ne "NULL"} {
-      set flop $inst
-    }
-  }
-  if {$flop eq "" || [llength $members($group)] != [dict size $roles]} {
+  if {![info exists flops($group)] || [llength $members($group)] != [dict size $roles] - 1 + [llength $flops($group)]} {
     puts "spare_list: FAIL group $group is incomplete"
     incr failures
     continue
   }
-  lassign [$flop getLocation] x y
-  set place [chain_place $flop]
-  if {$place eq ""} {
-    puts "spare_list: FAIL spare_${group}_flop is on no chain"
-    incr failures
-    continue
+  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops($group)] {
+    lassign [$flop getLocation] x y
+    set place [chain_place $flop]
+    if {$place eq ""} {
+      puts "spare_list: FAIL [$flop getName] is on no chain"
+      incr failures
+      continue
+    }
+    lassign $place port position
+    if {![info exists length($port)]} {
+      set length($port) [chain_length $port]
+    }
+    puts [format "%-5s  %9.2f  %9.2f  %-12s  %-16s  %-5s  %s" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      "``[clock_domain $flop]``" "``[reset_source $flop]``" $port "$position of $length($port)"]
+    incr flop_count
   }
-  lassign $place port position
-  if {![info exists length($port)]} {
-    set length($port) [chain_length $port]
-  }
-  puts [format "%-5s  %9.2f  %9.2f  %-12s  %-5s  %s" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    "``[clock_domain $flop]``" $port "$position of $length($port)"]
 }
-puts "=====  =========  =========  ============  =====  ============"
+puts "=====  =========  =========  ============  ================  =====  ============"
 puts ""
 if {$failures > 0} {
-  puts "spare_list: FAIL $failures groups"
+  puts "spare_list: FAIL $failures groups or flops"
   exit 1
 }
-puts "spare_list: [array size members] groups from $database"
+puts "spare_list: [array size members] groups, $flop_count flip-flops from $database"

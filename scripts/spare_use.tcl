@@ -8,15 +8,21 @@ read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# a spare gate is used once an input leaves its group's tie nets or its
-# output drives a load, and the flop once D or the reset leaves them (its
-# scan pins and Q stay on the chain)
-proc used {inst group} {
+# A spare gate is used once an input leaves its group's tie nets or its
+# output drives a load, and a flop once D leaves its own state net (its scan
+# pins and Q stay on the chain). A channel flop is also used once its reset
+# leaves the tie-high; an end group's flop keeps its domain's reset.
+proc used {inst group role} {
   if {[$inst findITerm SCD] ne "NULL"} {
     set d [[$inst findITerm D] getNet]
-    set reset [[$inst findITerm RESET_B] getNet]
-    return [expr {$d eq "NULL" || [$d getName] ne "spare_${group}_state"
-                  || $reset eq "NULL" || [$reset getName] ne "spare_${group}_one"}]
+    if {$d eq "NULL" || [$d getName] ne "spare_${group}_[string map {flop state} $role]"} {
+      return 1
+    }
+    if {$role eq "flop"} {
+      set reset [[$inst findITerm RESET_B] getNet]
+      return [expr {$reset eq "NULL" || [$reset getName] ne "spare_${group}_one"}]
+    }
+    return 0
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
@@ -38,7 +44,7 @@ proc used {inst group} {
       return 1
     }
     set name [$net getName]
-    if {$name ni [list spare_${group}_zero spare_${group}_one spare_${group}_state]
+    if {$name ni [list spare_${group}_zero spare_${group}_one]
         && [[$iterm getMTerm] getName] ni {SCD SCE CLK}} {
       return 1
     }
@@ -48,12 +54,14 @@ proc used {inst group} {
 
 set roles {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(\d+)_([a-z0-9]+)$} [$inst getName] -> group role]} {
+  if {[regexp {^spare_(\d+)_([a-z0-9_]+)$} [$inst getName] -> group role]} {
     if {$role in {low high}} {
       continue
     }
     lappend members($group) $inst
-    if {$role ni $roles} {
+    if {[string match flop* $role]} {
+      lappend flop_roles($group) $role
+    } elseif {$role ni $roles} {
       lappend roles $role
     }
   }
@@ -62,7 +70,7 @@ if {[array size members] == 0} {
   puts "spare_use: FAIL no spare cells in $database"
   exit 1
 }
-set roles [lsort $roles]
+set roles [concat [lsort $roles] flops]
 
 puts "=====  [join [lmap role $roles {string repeat = 5}] "  "]"
 puts "group  [join [lmap role $roles {format %-5s $role}] "  "]"
@@ -73,13 +81,13 @@ set left_groups 0
 foreach group [lsort [array names members]] {
   set row {}
   set any 0
-  foreach role $roles {
+  foreach role [lrange $roles 0 end-1] {
     set inst [$block findInst spare_${group}_$role]
     if {$inst eq "NULL"} {
       puts "spare_use: FAIL spare_${group}_$role is missing"
       exit 1
     }
-    if {[used $inst $group]} {
+    if {[used $inst $group $role]} {
       lappend row [format %-5s used]
       incr used_cells
       set any 1
@@ -87,6 +95,19 @@ foreach group [lsort [array names members]] {
       lappend row [format %-5s -]
     }
   }
+  if {![info exists flop_roles($group)]} {
+    puts "spare_use: FAIL spare group $group has no flop"
+    exit 1
+  }
+  set flops_used 0
+  foreach role $flop_roles($group) {
+    if {[used [$block findInst spare_${group}_$role] $group $role]} {
+      incr flops_used
+      incr used_cells
+      set any 1
+    }
+  }
+  lappend row [format %-5s $flops_used/[llength $flop_roles($group)]]
   puts "$group     [join $row "  "]"
   incr [expr {$any ? "used_groups" : "left_groups"}]
 }
