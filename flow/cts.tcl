@@ -280,9 +280,11 @@ log_skew balanced
 
 # SRAM clocks ahead of the registers, inside the 0.6 ns skew window: each SRAM
 # gets a buffer of its own, fed from the ungated branch whose arrival plus the
-# new buffer comes closest to the wanted one. The routed tree came out about
-# 0.15 ns wider than estimated here, so the window is planned that much short.
-set skew_window 0.45
+# new buffer comes closest to the wanted one. The registers' tree of buf_4
+# and buf_2 stretches more than an SRAM's buffered branch from here to global
+# route (run release-7: 0.423 ns of skew here, 0.648 ns there, with
+# u_table_e1 first), so the window is planned 0.25 ns short.
+set skew_window 0.35
 set arrivals [register_arrivals core_clk]
 set registers_early [lindex $arrivals 0]
 set registers_late [lindex $arrivals end]
