@@ -110,6 +110,7 @@ CI_STEPS = "$(PYTHON) model/test_model.py" \
            "$(MAKE) sram-power-test" \
            "$(MAKE) power-budget-test" \
            "$(MAKE) power-restated-test" \
+           "$(MAKE) power-compare-test" \
            "$(MAKE) place" \
            "$(MAKE) check-place" \
            "$(MAKE) check-reset" \

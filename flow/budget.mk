@@ -23,21 +23,30 @@ BUDGET_SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
 BUDGET_ESTIMATES = placement_default placement_workload spef_default spef_workload
 
-.PHONY: power-budget power-budget-test
+# the export step of power-budget, which power-export runs alone for a
+# layout that is only compared
+define BUDGET_EXPORT
+@mkdir -p $(BUDGET_DIR)
+@test -f $(BUDGET_POWER_TCL) || { echo "$@: FAIL no $(BUDGET_POWER_TCL)"; exit 1; }
+@test -n "$(BUDGET_LIBERTY)" -a -n "$(BUDGET_SPEF)" || \
+  { echo "$@: FAIL no Liberty list or SPEF in $(BUDGET_POWER_TCL)"; exit 1; }
+@start=$$(date +%s); \
+ODB=$(BUDGET_ODB) LIBERTY="$(BUDGET_LIBERTY)" SPEF=$(BUDGET_SPEF) PORTS_SDC=$(SIGNOFF_OUT)/power/ports.sdc \
+  ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl OUT=$(BUDGET_DIR)/export \
+  $(OPENROAD) -no_init -no_splash -threads $(BUDGET_THREADS) -exit scripts/budget_export.tcl \
+  > $(BUDGET_DIR)/export.log 2>&1; \
+grep "^budget_export" $(BUDGET_DIR)/export.log; \
+grep -q "budget_export: PASS" $(BUDGET_DIR)/export.log || exit 1; \
+echo "$@: export $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: power-budget power-budget-test power-export
+
+power-export:
+	$(BUDGET_EXPORT)
 
 power-budget:
-	@mkdir -p $(BUDGET_DIR)
-	@test -f $(BUDGET_POWER_TCL) || { echo "power-budget: FAIL no $(BUDGET_POWER_TCL)"; exit 1; }
-	@test -n "$(BUDGET_LIBERTY)" -a -n "$(BUDGET_SPEF)" || \
-	  { echo "power-budget: FAIL no Liberty list or SPEF in $(BUDGET_POWER_TCL)"; exit 1; }
-	@start=$$(date +%s); \
-	ODB=$(BUDGET_ODB) LIBERTY="$(BUDGET_LIBERTY)" SPEF=$(BUDGET_SPEF) PORTS_SDC=$(SIGNOFF_OUT)/power/ports.sdc \
-	  ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl OUT=$(BUDGET_DIR)/export \
-	  $(OPENROAD) -no_init -no_splash -threads $(BUDGET_THREADS) -exit scripts/budget_export.tcl \
-	  > $(BUDGET_DIR)/export.log 2>&1; \
-	grep "^budget_export" $(BUDGET_DIR)/export.log; \
-	grep -q "budget_export: PASS" $(BUDGET_DIR)/export.log || exit 1; \
-	echo "power-budget: export $$(( $$(date +%s) - start )) s"
+	$(BUDGET_EXPORT)
 	@start=$$(date +%s); \
 	ODB=$(BUDGET_ODB) LIBERTY="$(SLOW_LIBS)" SPEF=$(BUDGET_SLOW_SPEF) SDC=$(SDC) \
 	  MEMBERS=$(BUDGET_DIR)/export/whatif_members.tsv OUT=$(BUDGET_DIR)/slew.tsv \
@@ -163,3 +172,61 @@ power-restated-test:
 	  fi; \
 	done; \
 	test $$failed -eq 0 && echo "power-restated-test: PASS"
+
+# sign-off power of a layout against a base layout, by class and by item, from
+# the exports of both (power-export) and their final netlists
+COMPARE_DIR ?= $(BUILD_DIR)/compare
+COMPARE_BASE_RUN ?= base-2
+COMPARE_BASE_RTL ?= rtl
+COMPARE_RUN ?= new
+COMPARE_EXPORT ?= $(BUDGET_DIR)/export
+COMPARE_NETLIST ?= $(BUILD_DIR)/final/$(DESIGN).v
+COMPARE_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+COMPARE_RTL ?= rtl
+COMPARE_LIBERTY = --liberty $(firstword $(TYPICAL_LIBS)) \
+  $(foreach lib,$(wordlist 2,$(words $(TYPICAL_LIBS)),$(TYPICAL_LIBS)),--macro-liberty $(lib))
+
+.PHONY: power-compare power-compare-test
+
+# COMPARE_BASE_SIGNOFF is the base's sign-off report.json, or the figures of
+# its power-budget (budget.json), which carry the sign-off power
+power-compare:
+	@test -n "$(COMPARE_BASE_EXPORT)" -a -n "$(COMPARE_BASE_NETLIST)" -a -n "$(COMPARE_BASE_SIGNOFF)" || \
+	  { echo "power-compare: FAIL COMPARE_BASE_EXPORT, COMPARE_BASE_NETLIST and COMPARE_BASE_SIGNOFF must be set"; exit 1; }
+	@mkdir -p $(COMPARE_DIR)
+	@$(PYTHON_EXE) scripts/power_compare.py --base-run $(COMPARE_BASE_RUN) --base-export $(COMPARE_BASE_EXPORT) \
+	  --base-netlist $(COMPARE_BASE_NETLIST) --base-signoff $(COMPARE_BASE_SIGNOFF) --base-rtl $(COMPARE_BASE_RTL) \
+	  --run $(COMPARE_RUN) --export $(COMPARE_EXPORT) --netlist $(COMPARE_NETLIST) --signoff $(COMPARE_SIGNOFF) \
+	  --rtl $(COMPARE_RTL) $(COMPARE_LIBERTY) --output $(COMPARE_DIR)/compare.rst --json $(COMPARE_DIR)/compare.json
+	@cat $(COMPARE_DIR)/compare.rst
+
+# as power-budget-test, on the cases of tests/cases/power_compare; each case
+# holds a base and a new layout (export, final.v, the sign-off total) and the RTL
+COMPARE_CASES = $(sort $(filter-out good,$(notdir $(wildcard tests/cases/power_compare/*))))
+COMPARE_TEST_DIR = $(BUILD_DIR)/compare_test
+
+power-compare-test:
+	@test -n "$(COMPARE_CASES)" || { echo "power-compare-test: FAIL no case"; exit 1; }
+	@failed=0; \
+	for case in good $(COMPARE_CASES); do \
+	  work=$(COMPARE_TEST_DIR)/$$case; rm -rf $$work; mkdir -p $$work; \
+	  cp -r tests/cases/power_compare/good/. $$work/; \
+	  if [ $$case != good ]; then \
+	    cp -r tests/cases/power_compare/$$case/. $$work/; \
+	    if [ -f $$work/remove ]; then (cd $$work && xargs rm -f < remove); fi; \
+	  fi; \
+	  if output=$$($(PYTHON_EXE) scripts/power_compare.py --base-run base --base-export $$work/base/export \
+	       --base-netlist $$work/base/final.v --base-signoff $$work/base/signoff.json --base-rtl $$work/rtl \
+	       --run new --export $$work/new/export --netlist $$work/new/final.v --signoff $$work/new/signoff.tsv \
+	       --rtl $$work/rtl $(COMPARE_LIBERTY) --output $$work/compare.rst --json $$work/compare.json 2>&1); then \
+	    if [ $$case = good ]; then echo "power-compare-test: good passed: $$(echo "$$output" | tail -1)"; \
+	    else echo "power-compare-test: FAIL $$case was accepted"; failed=1; fi; \
+	  elif [ $$case = good ]; then \
+	    echo "power-compare-test: FAIL the good case was refused: $$output"; failed=1; \
+	  elif echo "$$output" | grep -qF "$$(cat $$work/says)"; then \
+	    echo "power-compare-test: $$case refused: $$output"; \
+	  else \
+	    echo "power-compare-test: FAIL $$case refused for another reason: $$output"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "power-compare-test: PASS"

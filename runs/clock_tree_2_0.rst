@@ -107,5 +107,28 @@ is the tree of the release (``flow/cts.tcl``: ``builder_cell``
 0.8 ns longer than the baseline's, which moves no port budget, since those
 follow the built tree.
 
+SRAM clock window
+-----------------
+
+The first release run (run release-7, commit c327aac, with the end spare
+groups) built this tree with 0.423 ns of skew at the clock-tree stage and
+read 0.648 ns at global route, over the 0.6 ns limit. The stage hangs each
+SRAM clock on a buffer of its own, aimed 0.45 ns ahead of the latest
+register, on the assumption that the tree widens by about 0.15 ns from the
+placement estimate to the routed wires. From buf_4 and buf_2 the registers'
+tree stretched by 0.64 ns to global route and ``u_table_e1``'s buffered
+branch by 0.41 ns::
+
+    u_table_e1.u_macro/A_CLK      4.138 ns   (clock-tree stage)
+    u_table_e1.u_macro           4.550 ns   (global route, repaired)
+    core_clk  registers  4.830 to  5.198 ns, skew  0.368 ns; with SRAMs  4.550 to  5.198 ns, skew  0.648 ns
+
+Commit 4670a0a plans the window 0.35 ns wide. On release-7's placement
+(run tree-23) the SRAM clocks came 0.1 ns later at the clock-tree stage and
+the skew at global route fell to 0.540 ns, with setup +0.001 ns, fast hold
++0.078 ns, and the least read slack 0.548 ns (``u_table_o0``). The hold
+repair put in 2,215 cells over both stages. The release run of that commit
+is run release-8.
+
 Not done: the trials ran without the end spare groups, and no trial was
-extracted. The carried trial and the release run give the routed figures.
+extracted apart from the release runs.

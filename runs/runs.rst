@@ -263,9 +263,61 @@ the standard-cell area of the database after the stage, macros excluded.
      - not run
      - bench 17 of 17, gatesim 24 of 24, coverage 99.9%/98.9%, mutants 29/30 and 17/20, faults 3 of 3
      - not run
+   * - tree-20, tree-21
+     - commit ec5d8d8's placement; probes of the tree builder's cells (seven clock-tree stages, stopped before any repair at global route)
+     - clock-tree stage
+     - not ranked
+     - not ranked
+     - not ranked
+     - not run
+     - leaves stayed ``buf_8`` with a ``buf_8`` root; swapping them after the builder left 0.705 to 0.875 ns of register skew
+     - not read
+   * - tree-22-1
+     - commit ec5d8d8's placement; builder ``buf_4`` throughout, balancing ``buf_2``
+     - global route with repair
+     - -0.000
+     - -0.000
+     - +0.074 fast
+     - 0
+     - skew with the SRAMs 0.532 ns, clock slew 0.265 ns; tree and gates 6.87 mW estimated (baseline 9.38); chosen
+     - not read
+   * - tree-22-2
+     - as tree-22-1, balancing ``buf_4``
+     - global route with repair
+     - +0.005
+     - 0
+     - +0.076 fast
+     - 0
+     - skew 0.508 ns, slew 0.267 ns; 7.15 mW estimated
+     - not read
+   * - tree-22-3
+     - as tree-22-1, builder ``buf_2``
+     - global route, stopped by the route stage's bound
+     - -0.923
+     - not read
+     - -0.534
+     - 0
+     - skew 1.066 ns at the clock-tree stage
+     - not read
+   * - tree-23
+     - commit c327aac's placement (run release-7's), SRAM clock window 0.35 ns
+     - global route with repair
+     - +0.001
+     - 0
+     - +0.078 fast
+     - 0
+     - skew with the SRAMs 0.540 ns (release-7 with 0.45 ns: 0.648 ns)
+     - not read
 
 Records
 -------
+
+* *Clock tree of release 2.0* (tree-20 to tree-23): where the ``buf_8``
+  leaves came from, the three trials at global route and the SRAM clock
+  window (``runs/clock_tree_2_0.rst``).
+* *Power budget of release 2.0, restated* (base-2): data buffers and logic
+  by unit and net class, the tree items with the new cells and the limits,
+  cloning and enables (``runs/power_budget_2_0.rst``).
 
 * *Baseline of release 2.0* (base-2, bench-2): the stop at global route,
   every sign-off and own figure beside release 1.2's, power by class and

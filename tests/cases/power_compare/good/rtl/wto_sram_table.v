@@ -1,0 +1,5 @@
+module wto_sram_table (
+  input  wire clk,
+  output reg  rdata
+);
+endmodule
