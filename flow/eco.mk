@@ -1,17 +1,17 @@
 # Metal-only changes on a released database: the ECO stage's procedures, the
 # routing limited to the changed nets and layers, the GDS digest of the base
 # and the mask report, each with a test that is seen to fail. A change gives
-# its edits as a Tcl file (ECO_EDITS) and the base's committed digest
-# (BASE_DIGEST); neither is part of the head between changes, so eco-layout
-# and eco-base-check stop when they are missing. The change's layout goes to
-# build/metal, apart from the physical flow's own ECO stage in build/eco.
+# its edits as a Tcl file (ECO_EDITS), which is not part of the head between
+# changes, so eco-layout stops when it is missing. The base is release 2.0,
+# whose committed digest is signoff/base_2_0.digest. The change's layout goes
+# to build/metal, apart from the physical flow's own ECO stage in build/eco.
 ECO_BUILD = build/metal
 ECO_DIR = $(ECO_BUILD)/final
 ECO_FINAL_ODB = $(ECO_DIR)/$(DESIGN).odb
 ECO_FINAL_GDS = $(ECO_DIR)/$(DESIGN).gds
 KIT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ECO_EDITS ?=
-BASE_DIGEST ?=
+BASE_DIGEST ?= signoff/base_2_0.digest
 
 .PHONY: eco-base-check eco-base-check-test eco-layout eco-checks base-digest \
         mask-report mask-report-test eco-views eco-check-views eco-integration-tables eco-spares

@@ -141,6 +141,7 @@ def write_digest(arguments):
         f"tool klayout {tool_version(['klayout', '-v'])}",
         f"tool klayout-python {kdb.__version__}",
         f"tool flow {flow_revision()}",
+        f"tool threads {os.environ.get('THREADS', 'unset')}",
         f"file {os.path.basename(arguments.gds)} top {layout.top_cell().name} dbu {layout.dbu}",
     ]
     for name, digest, polygons, labels, placements in results:
