@@ -8,23 +8,31 @@ connects its signals on Metal3 at the two short edges. The ports and
 registers are described in *Dockage-WTO interface* and the behaviour in
 *Dockage-WTO specification*.
 
-Every figure in these notes comes from run release-5, the layout of
-release 1.1, unless another run is named. The sign-off command passed every
-check on it but the power goal (see *Known limits*). Tables that
-a script wrote name the script.
+Every figure in these notes comes from run release-8, the layout of
+release 2.0, unless another run is named. The sign-off command passed every
+check on it but the power goal (see *Known limits*). Tables that a script
+wrote name the script.
 
 Release 2.0
 -----------
 
 Release 2.0 is revision 0x03 of the block: ``ID`` reads 0x5754_4F03, and
 its RTL carries release 1.2's function (``CTRL.DED_STOP``) with no other
-change visible to software. It is a new mask set on all layers. Its source
-is in place and its layout work has not started, so no view of release 2.0
-is handed off yet, and the views and tables below remain those of releases
-1.1 and 1.2. The outline, pins, supplies, clocks, modes and timing budgets
-at the ports are planned to stay those of release 1.1. Release 2.0 adds
-spare groups at the west and east ends, with spare flip-flops on ``hclk``
-and ``aud_clk`` in their domains' chains.
+change visible to software. It is a new mask set on all layers, so every
+view must be taken again from this release. The outline, pins, supplies,
+clocks, modes and timing budgets at the ports are those of release 1.1.
+For the chip three things change:
+
+* The clock trees are built from weaker cells, and the insertion delay of
+  ``core_clk`` grew by about 0.7 ns, that of ``hclk`` and ``aud_clk`` by
+  about 0.15 ns (see *Clocks*). The port budgets follow the new trees, and
+  the timing models and SDC views carry them.
+* The power over the workload's frames fell from 53.95 mW to 51.32 mW at
+  sign-off (see *Power*).
+* Five spare groups were added at the west and east ends, each with a
+  spare flip-flop of ``hclk`` or ``aud_clk`` as well as one of
+  ``core_clk`` (see *Spare cells*). The scan chains hold 4,834
+  flip-flops.
 
 SRAM power for the chip's budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -36,9 +44,9 @@ enable, so the command counts the square of the access rate where the
 macros spend energy at the rate itself. The project's own count
 (``make sram-power``, ``scripts/sram_power.py``) takes every access of
 every macro port from the workload run over the same window and weighs it
-by the typical Liberty energy of its kind. Release 1.2 (the sign-off
-power of run release-6) and the release 2.0 baseline (run base-2) give the
-same figures:
+by the typical Liberty energy of its kind. Release 2.0 (run release-8),
+its baseline (run base-2) and release 1.2 (run release-6) give the same
+figures:
 
 ========================  ===========  =========  ===========  ==========
 macro                     access rate  own (mW)   sign-off     difference
@@ -54,9 +62,9 @@ all eight                              35.40      24.26        -11.14 mW
 ========================  ===========  =========  ===========  ==========
 
 The chip's power budget must therefore use the sum of the block's sign-off
-figure and the difference, about 65.1 mW for release 1.2 over the workload
-frames (53.95 mW + 11.14 mW) at the typical corner, and about 64.8 mW for
-the release 2.0 baseline (53.64 mW + 11.14 mW). The IR-drop figures
+figure and the difference, about 62.5 mW for release 2.0 over the workload
+frames (51.32 mW + 11.14 mW) at the typical corner, and about 65.1 mW for
+release 1.2 (53.95 mW + 11.14 mW). The IR-drop figures
 below were computed by the sign-off command at its own power and are low by
 the same share of the SRAM current. The power goal of the block stays on
 the sign-off figure, which is the measure of every earlier release.
@@ -191,7 +199,7 @@ Metal3 shape at the edge, on a 2.52 um pitch, centred on the logic channel
 between the SRAM rows.
 
 The table below was written by ``scripts/views_pins.tcl`` from the final
-database of release-5. Positions are pin centres, measured along the edge
+database of release-8. Positions are pin centres, measured along the edge
 from the south-west corner.
 
 ====  ==================  =========  ======  =====  =========  =======  ===========
@@ -240,7 +248,7 @@ corner and 1.32 V at the fast one). The SRAM arrays (``VDDARRAY!``) are on
 VDD. The block's supply pins are its TopMetal1 stripes, which run north to
 south over the whole core, and the TopMetal1 sides of its ring. The chip
 connects its TopMetal2 straps to them with TopVia2. The table below was
-written by ``scripts/views_pins.tcl`` from the final database of release-5.
+written by ``scripts/views_pins.tcl`` from the final database of release-8.
 
 ===  =========  ==========  ======  ==========  ===========  =========  ===========  =========
 net  layer      width (um)  shapes  pitch (um)  x from (um)  x to (um)  y from (um)  y to (um)
@@ -254,9 +262,9 @@ VSS  TopMetal1  5.00        2       -           13.16        4168.60    15.68   
 The 4 um rows are the stripes, with VDD and VSS alternating every 25.2 um.
 The 5 um rows are the west and east sides of the ring.
 
-The rows hold 75,191 decap cells (71,108 ``sg13g2_decap_8`` and 4,083
-``sg13g2_decap_4``), 2,595 pF between VDD and VSS, counted on the final
-database of release-5 by ``make check-decap``. Each cell's capacitance
+The rows hold 74,592 decap cells (70,616 ``sg13g2_decap_8`` and 3,976
+``sg13g2_decap_4``), 2,575 pF between VDD and VSS, counted on the final
+database of release-8 by ``make check-decap``. Each cell's capacitance
 (35.46 fF and 17.92 fF) is from an AC analysis of the kit's SPICE models at
 the typical corner, 1.2 V and 27 C, since the Liberty files give decap
 cells none. Half of the free sites were left empty for the hold cells of a
@@ -265,7 +273,7 @@ later ECO, and they hold fill.
 TopMetal2
 ~~~~~~~~~
 
-The block contains no TopMetal2 (release-5, ``make check-gds``), so
+The block contains no TopMetal2 (release-8, ``make check-gds``), so
 TopMetal2 over the whole block belongs to the chip. The chip's straps there
 are subject to the kit's rule TM2.bR like every other TopMetal2 line: 5 um
 between TopMetal2 lines where one is wider than 5 um and they run side by
@@ -278,21 +286,22 @@ The static drop limit is 3% per rail. The drops of the chip's grid and of
 the block's grid add, so the limit is shared between them.
 
 =====  =====================================  ==================================
-level  drop measured                          release-5
+level  drop measured                          release-8
 =====  =====================================  ==================================
-block  from its TopMetal1 pins to the cells   VDD 0.028%, VSS 0.030% at 53.95 mW
+block  from its TopMetal1 pins to the cells   VDD 0.047%, VSS 0.030% at 51.32 mW
 chip   from the pads to the block's pins      not measured by the block
 =====  =====================================  ==================================
 
 The block's figures are from its sign-off at the power of the sustained
-workload's frames at the typical corner (53.95 mW, about 45 mA at 1.2 V),
+workload's frames at the typical corner (51.32 mW, about 43 mA at 1.2 V),
 taken from the bench's ``workload_from_ns`` to its ``workload_to_ns``.
 Release 1.0's notes gave 39.65 mW with 0.027% and 0.034%. Those were
 averaged over the whole bench run, reset and table loading included; over
 the frames alone release 1.0 draws 58.25 mW, with 0.031% on VDD and 0.035%
-on VSS (run r10, a clean rebuild of release 1.0). With release-5's figures,
-2.972% on VDD and 2.970% on VSS of a 3% limit remain for the chip's grid up
-to the block's pins. The block's sign-off checks 3% of its own, which is
+on VSS (run r10, a clean rebuild of release 1.0), and release 1.1 53.95 mW
+with 0.028% and 0.030% (run release-5). With release-8's figures, 2.953%
+on VDD and 2.970% on VSS of a 3% limit remain for the chip's grid up to the
+block's pins. The block's sign-off checks 3% of its own, which is
 the whole limit. When the chip gives the block a smaller share, that
 share must become the block's limit and be checked by the block's sign-off.
 
@@ -303,7 +312,7 @@ The three clocks (``core_clk`` 100 MHz, ``hclk`` 50 MHz and ``aud_clk``
 12.288 MHz) are asynchronous to each other. Each enters at its own pin and
 has its own tree in the block, rooted at that pin. The table below was
 written by ``scripts/views_latency.tcl`` from the final database of
-release-5 with the view parasitics and the functional constraints. It gives
+release-8 with the view parasitics and the functional constraints. It gives
 the arrival of the rising edge at the clock pins of the registers and SRAMs
 (clock gates are part of the tree), from an ideal edge at the block's pin.
 The first three columns are without the derate and serve the balancing of
@@ -314,13 +323,17 @@ arcs carry the derate (see *Timing models*).
 ============  ======  =====  ========  =========  ========  ================  ================
 clock         corner  sinks  min (ns)  mean (ns)  max (ns)  min derated (ns)  max derated (ns)
 ============  ======  =====  ========  =========  ========  ================  ================
-``core_clk``  slow    4518   2.815     3.147      3.329     2.675             3.691
-``core_clk``  fast    4518   1.217     1.362      1.440     1.156             1.592
-``hclk``      slow    260    0.676     0.724      0.769     0.642             0.854
-``hclk``      fast    260    0.290     0.312      0.337     0.276             0.374
-``aud_clk``   slow    54     0.592     0.608      0.630     0.563             0.699
-``aud_clk``   fast    54     0.256     0.268      0.277     0.244             0.308
+``core_clk``  slow    4524   3.614     3.842      4.091     3.434             4.541
+``core_clk``  fast    4524   1.473     1.577      1.667     1.399             1.846
+``hclk``      slow    262    0.832     0.886      0.944     0.791             1.050
+``hclk``      fast    262    0.342     0.366      0.392     0.325             0.436
+``aud_clk``   slow    57     0.707     0.740      0.786     0.671             0.873
+``aud_clk``   fast    57     0.295     0.314      0.329     0.280             0.365
 ============  ======  =====  ========  =========  ========  ================  ================
+
+Release 1.1 (run release-5) gave a mean of 3.147 ns for ``core_clk``, 0.724 ns
+for ``hclk`` and 0.608 ns for ``aud_clk`` at slow. The trees of release 2.0,
+built from weaker cells, are 0.70 ns, 0.16 ns and 0.13 ns later.
 
 To balance a chip register that exchanges data with the block, the chip's
 tree should reach that register about the mean insertion delay after it
@@ -381,7 +394,7 @@ Reading the views back
 
 ``make check-views`` reads the abstract and the timing models in OpenROAD,
 and each mode's constraints in OpenSTA on the netlist and the parasitics at
-both corners. It fails on a warning or error in any session. On release-5
+both corners. It fails on a warning or error in any session. On release-8
 the pins of the LEF, of the models and of the netlist agreed by name and
 direction (149 signal pins, VDD and VSS as supplies), and the LEF size
 matched the die.
@@ -389,15 +402,15 @@ matched the die.
 =====  ======  ========================  ==================  =================
 mode   corner  unconstrained endpoints   worst setup (ns)    worst hold (ns)
 =====  ======  ========================  ==================  =================
-func   slow    0                         +0.940              +0.139
-func   fast    0                         +6.196              +0.050
-shift  slow    0                         +2.062              +0.139
-shift  fast    0                         +7.042              +0.050
+func   slow    0                         +0.588              +0.146
+func   fast    0                         +6.153              +0.019
+shift  slow    0                         +2.335              +0.146
+shift  fast    0                         +7.141              +0.019
 =====  ======  ========================  ==================  =================
 
 These slacks are those of the views in OpenSTA. The sign-off command gave
-+1.026 ns setup in the functional mode and +0.075 ns hold at fast for the
-same layout, so the views are the more pessimistic by up to 0.09 ns. The
++0.620 ns setup in the functional mode and +0.043 ns hold at fast for the
+same layout, so the views are the more pessimistic by up to 0.03 ns. The
 cause of the difference was not analysed. On release-1, OpenSTA also
 reported one fanout of 9 against the limit of 8, at ``place18531/X``,
 because it counts the antenna diodes on that net, which the sign-off
@@ -528,8 +541,8 @@ first cells inside the block (see *Known limits*).
 Test
 ----
 
-Every flip-flop is on one of ten scan chains, 4,823 flip-flops in all,
-the 44 spare flip-flops among them (release-5, ``make check-scan``). Chains stay within one clock domain.
+Every flip-flop is on one of ten scan chains, 4,834 flip-flops in all,
+the 54 spare flip-flops among them (release-8, ``make check-scan``). Chains stay within one clock domain.
 
 ======  ============  ===================================
 chains  clock         ports
@@ -553,14 +566,18 @@ every SRAM while the block is stopped (``CTRL.STOP``).
 Spare cells
 -----------
 
-The block carries 44 groups of spare cells, so that a later change of a gate
-or a register can be made on Metal1 to Metal5 and the vias alone. They are
-placed in the channel between the table SRAM row and the south row, which
-the placement script finds from the macros and their keep-outs (491.5 to
-3689.9 um in x, up to 670.4 um in y, down to the south keep-outs or to the
-core edge in the pocket between ``u_param_hi`` and ``u_delay``).
+The block carries 49 groups of spare cells, so that a later change of a gate
+or a register can be made on Metal1 to Metal5 and the vias alone. Release
+1.1 placed 44 of them in the channel between the table SRAM row and the
+south row, which the placement script finds from the macros and their
+keep-outs (491.5 to 3689.9 um in x, up to 670.4 um in y, down to the south
+keep-outs or to the core edge in the pocket between ``u_param_hi`` and
+``u_delay``). Release 2.0 adds five groups at the ends: two at the west end
+beside the AHB slave and the configuration unit's read return
+(``engine_rdata``, ``read_data``, ``read_acknowledge``), and three at the
+east end beside the output buffer.
 
-Every group contains the same cells, side by side in one row:
+Every group contains the same gates, side by side in one row:
 
 =====================  =====  ===========================================
 cell                   count  inputs
@@ -570,9 +587,9 @@ cell                   count  inputs
 ``sg13g2_nor2_1``      1      ``A`` and ``B`` on the tie-low net
 ``sg13g2_mux2_1``      1      ``A0`` and ``A1`` high, ``S`` low
 ``sg13g2_buf_1``       1      ``A`` on the tie-low net
-``sg13g2_sdfrbpq_1``   1      see below
+``sg13g2_sdfrbpq_1``   1, 2   one for each domain, see below
 ``sg13g2_tielo``       1      drives six inputs
-``sg13g2_tiehi``       1      drives five inputs, the flip-flop's reset
+``sg13g2_tiehi``       1      drives four inputs, and a channel flip-flop's reset
 =====================  =====  ===========================================
 
 The gates' outputs are left open. The gates and tie cells are dont_touch,
@@ -580,19 +597,27 @@ so that repair never sizes, buffers or removes them. Their supply pins are
 joined by the placement script, since ``global_connect`` skips dont_touch
 cells.
 
-The flip-flop is the scan flip-flop of the rest of the design and belongs to
-the clock domain of most scan flip-flops within 150 um of its group. Its
+A channel group's flip-flop is the scan flip-flop of the rest of the design
+and belongs to the clock domain of most scan flip-flops within 150 um of its
+group. An end group holds one flip-flop for each clock domain with registers
+within 150 um of it, so that a change in either domain finds a flip-flop of
+its own clock: ``hclk`` and ``core_clk`` at the west end, ``aud_clk`` and
+``core_clk`` at the east end. Its ``RESET_B`` is on its domain's
+synchronized reset (``core_reset_n``, ``hclk_reset_n`` or
+``aud_reset_n``), so it needs no new reset wiring when it is used. The
+cells are named ``spare_NN_flop_CLOCK``. Its
 ``CLK`` is joined to the domain's clock port before the clock tree is built,
 so the tree builder takes it as a sink of the ungated tree. ``D`` is driven
 from its own ``Q``, so the flip-flop holds its state in functional mode, its
 ``D`` is a timed endpoint and the scan stitcher does not take it for a
-synchronizer's first stage. ``RESET_B`` is on the tie-high net. It is
+synchronizer's first stage. A channel flip-flop's ``RESET_B`` is on the
+tie-high net. It is
 stitched into its domain's chain like any other flip-flop, but never as the
 last one, and it is not dont_touch, because the tree builder stops on a
 dont_touch sink. A change that uses it keeps ``SCD``, ``SCE`` and the
 ``Q`` to the next flip-flop of the chain, and reconnects ``D``, ``RESET_B``
-and further loads of ``Q``. With the spares the ten chains hold 4,823
-flip-flops in release-5, all of which shift in ``make check-scan``.
+and further loads of ``Q``. With the spares the ten chains hold 4,834
+flip-flops in release-8, all of which shift in ``make check-scan``.
 
 The groups stand in two staggered rows, one along the table row's keep-outs
 and one along the south keep-outs, each 123.0 um from its edge, with 168.3 um
@@ -603,79 +628,97 @@ pocket and the shelf over ``u_delay`` still leave a channel point beyond
 150 um, the script adds a group at that point, moved inwards. Once
 legalized, every channel point lies within 160 um of a group's centre, which
 ``make check-floorplan`` holds together with the groups' cells and ties, and
-the flip-flops' clock, state, reset and chains. Release-5 reached 155.0 um.
+the flip-flops' clock, state, reset and chains. Release-8 reached 155.6 um.
+The end groups bring every register of the AHB slave, the configuration
+read return and the output buffer within 150 um of a flip-flop of its own
+domain (148.6 um at worst, ``u_outbuf.release_toggle[1]``), which the same
+check holds at 160 um.
 
 The table was written by ``scripts/spare_list.tcl`` (``ODB=... openroad
 -no_init -exit scripts/spare_list.tcl``) from the final database of
-release-5. The place
-counts the flip-flops from ``scan_in``, and x and y give the flip-flop's lower
-left corner.
+release-8. The place counts the flip-flops from ``scan_in``, and x and y
+give the flip-flop's lower left corner. The reset column names the
+flip-flop's reset net, or the group's tie-high cell. Repair sized
+``spare_46_flop_aud_clk`` up to ``sg13g2_sdfrbpq_2``, since the next
+flip-flop of chain 9 stood at the west end when the chain was stitched.
 
-=====  =========  =========  ============  =====  ============
-group  x (um)     y (um)     domain        chain  place
-=====  =========  =========  ============  =====  ============
-00        525.12     412.02  ``core_clk``  3      27 of 564
-01        549.12     275.94  ``core_clk``  1      20 of 564
-02        571.68     548.10  ``core_clk``  6      552 of 564
-03        656.16     275.94  ``core_clk``  1      36 of 564
-04        740.16     548.10  ``core_clk``  6      540 of 564
-05        824.16     275.94  ``core_clk``  1      47 of 564
-06        908.64     548.10  ``core_clk``  6      539 of 564
-07        992.64     272.16  ``core_clk``  1      74 of 564
-08       1076.64     548.10  ``core_clk``  6      517 of 564
-09       1161.12     275.94  ``core_clk``  1      100 of 564
-10       1245.12     548.10  ``core_clk``  6      494 of 564
-11       1257.60     226.80  ``core_clk``  0      73 of 564
-12       1329.60     291.06  ``core_clk``  1      111 of 564
-13       1413.60     544.32  ``core_clk``  6      471 of 564
-14       1497.60     291.06  ``core_clk``  1      112 of 564
-15       1582.08     548.10  ``core_clk``  6      448 of 564
-16       1666.08     291.06  ``core_clk``  1      119 of 564
-17       1750.08     548.10  ``core_clk``  6      445 of 564
-18       1834.56     291.06  ``core_clk``  1      120 of 564
-19       1918.56     548.10  ``core_clk``  6      423 of 564
-20       2002.56     291.06  ``core_clk``  1      144 of 564
-21       2067.84     226.80  ``core_clk``  0      183 of 564
-22       2087.04     548.10  ``core_clk``  6      412 of 564
-23       2171.04     275.94  ``core_clk``  1      163 of 564
-24       2255.04     548.10  ``core_clk``  6      393 of 564
-25       2339.52     275.94  ``core_clk``  1      164 of 564
-26       2423.52     551.88  ``core_clk``  6      386 of 564
-27       2507.52     272.16  ``core_clk``  1      192 of 564
-28       2592.00     548.10  ``core_clk``  6      364 of 564
-29       2676.00     275.94  ``core_clk``  1      215 of 564
-30       2760.00     548.10  ``core_clk``  6      349 of 564
-31       2844.48     154.98  ``core_clk``  0      338 of 564
-32       2907.84     347.76  ``core_clk``  2      238 of 563
-33       2928.48     548.10  ``core_clk``  6      348 of 564
-34       3012.96     147.42  ``core_clk``  0      294 of 564
-35       3096.96     548.10  ``core_clk``  6      347 of 564
-36       3167.52     347.76  ``core_clk``  2      247 of 563
-37       3180.96     147.42  ``core_clk``  0      283 of 564
-38       3265.44     548.10  ``core_clk``  6      333 of 564
-39       3349.44     487.62  ``core_clk``  5      333 of 563
-40       3433.44     548.10  ``core_clk``  6      325 of 564
-41       3517.92     491.40  ``core_clk``  5      315 of 563
-42       3601.92     551.88  ``core_clk``  6      298 of 564
-43       3624.48     491.40  ``core_clk``  5      300 of 563
-=====  =========  =========  ============  =====  ============
+=====  =========  =========  ============  ================  =====  ============
+group  x (um)     y (um)     domain        reset             chain  place
+=====  =========  =========  ============  ================  =====  ============
+00        525.12     412.02  ``core_clk``  ``sg13g2_tiehi``  3      25 of 564
+01        549.12     275.94  ``core_clk``  ``sg13g2_tiehi``  1      1 of 564
+02        571.68     548.10  ``core_clk``  ``sg13g2_tiehi``  6      563 of 564
+03        654.24     279.72  ``core_clk``  ``sg13g2_tiehi``  1      11 of 564
+04        740.16     544.32  ``core_clk``  ``sg13g2_tiehi``  6      543 of 564
+05        824.16     275.94  ``core_clk``  ``sg13g2_tiehi``  1      40 of 564
+06        908.64     548.10  ``core_clk``  ``sg13g2_tiehi``  6      532 of 564
+07        989.76     275.94  ``core_clk``  ``sg13g2_tiehi``  1      64 of 564
+08       1076.64     551.88  ``core_clk``  ``sg13g2_tiehi``  6      502 of 564
+09       1161.12     275.94  ``core_clk``  ``sg13g2_tiehi``  1      95 of 564
+10       1245.12     551.88  ``core_clk``  ``sg13g2_tiehi``  6      483 of 564
+11       1257.60     223.02  ``core_clk``  ``sg13g2_tiehi``  0      67 of 565
+12       1329.60     291.06  ``core_clk``  ``sg13g2_tiehi``  1      109 of 564
+13       1412.64     548.10  ``core_clk``  ``sg13g2_tiehi``  6      456 of 564
+14       1497.60     291.06  ``core_clk``  ``sg13g2_tiehi``  1      110 of 564
+15       1582.08     548.10  ``core_clk``  ``sg13g2_tiehi``  6      438 of 564
+16       1666.08     291.06  ``core_clk``  ``sg13g2_tiehi``  1      114 of 564
+17       1750.08     548.10  ``core_clk``  ``sg13g2_tiehi``  6      434 of 564
+18       1834.56     291.06  ``core_clk``  ``sg13g2_tiehi``  1      115 of 564
+19       1918.56     548.10  ``core_clk``  ``sg13g2_tiehi``  6      412 of 564
+20       2002.56     291.06  ``core_clk``  ``sg13g2_tiehi``  1      133 of 564
+21       2067.84     226.80  ``core_clk``  ``sg13g2_tiehi``  0      157 of 565
+22       2087.04     548.10  ``core_clk``  ``sg13g2_tiehi``  6      394 of 564
+23       2171.04     275.94  ``core_clk``  ``sg13g2_tiehi``  1      160 of 564
+24       2255.04     548.10  ``core_clk``  ``sg13g2_tiehi``  6      392 of 564
+25       2339.52     279.72  ``core_clk``  ``sg13g2_tiehi``  1      172 of 564
+26       2423.52     548.10  ``core_clk``  ``sg13g2_tiehi``  6      376 of 564
+27       2507.52     275.94  ``core_clk``  ``sg13g2_tiehi``  1      194 of 564
+28       2592.00     548.10  ``core_clk``  ``sg13g2_tiehi``  6      354 of 564
+29       2676.00     275.94  ``core_clk``  ``sg13g2_tiehi``  1      212 of 564
+30       2760.00     544.32  ``core_clk``  ``sg13g2_tiehi``  6      339 of 564
+31       2844.48     154.98  ``core_clk``  ``sg13g2_tiehi``  0      335 of 565
+32       2907.84     347.76  ``core_clk``  ``sg13g2_tiehi``  2      239 of 565
+33       2928.48     548.10  ``core_clk``  ``sg13g2_tiehi``  6      335 of 564
+34       3012.96     147.42  ``core_clk``  ``sg13g2_tiehi``  0      293 of 565
+35       3096.96     548.10  ``core_clk``  ``sg13g2_tiehi``  6      334 of 564
+36       3167.52     347.76  ``core_clk``  ``sg13g2_tiehi``  2      250 of 565
+37       3180.96     147.42  ``core_clk``  ``sg13g2_tiehi``  0      283 of 565
+38       3265.44     548.10  ``core_clk``  ``sg13g2_tiehi``  6      323 of 564
+39       3349.44     491.40  ``core_clk``  ``sg13g2_tiehi``  5      340 of 565
+40       3433.44     548.10  ``core_clk``  ``sg13g2_tiehi``  6      320 of 564
+41       3517.92     491.40  ``core_clk``  ``sg13g2_tiehi``  5      326 of 565
+42       3601.92     548.10  ``core_clk``  ``sg13g2_tiehi``  6      300 of 564
+43       3627.36     491.40  ``core_clk``  ``sg13g2_tiehi``  5      310 of 565
+44        125.76     404.46  ``core_clk``  ``core_reset_n``  3      4 of 564
+44        142.56     404.46  ``hclk``      ``hclk_reset_n``  8      203 of 262
+45        240.48     442.26  ``core_clk``  ``core_reset_n``  4      563 of 564
+45        257.28     438.48  ``hclk``      ``hclk_reset_n``  8      160 of 262
+46       3283.20     487.62  ``aud_clk``   ``aud_reset_n``   9      53 of 57
+46       3300.48     487.62  ``core_clk``  ``core_reset_n``  5      344 of 565
+47       3714.24     521.64  ``aud_clk``   ``aud_reset_n``   9      8 of 57
+47       3731.04     525.42  ``core_clk``  ``core_reset_n``  5      276 of 565
+48       3672.00     381.78  ``aud_clk``   ``aud_reset_n``   9      45 of 57
+48       3688.80     374.22  ``core_clk``  ``core_reset_n``  3      300 of 564
+=====  =========  =========  ============  ================  =====  ============
 
 Known limits
 ------------
 
-The power of release 1.1 over the workload's frames, 53.95 mW, misses the
-goal of at most 49.5 mW and stands open in the block's pending list. The
-chip's power budget must use the measured figure.
+The power of release 2.0 over the workload's frames, 51.32 mW at sign-off,
+misses the goal of at most 49.5 mW and stands open in the block's pending
+list (release 1.1 drew 53.95 mW). The chip's power budget must use the
+measured figure together with the SRAM access difference (see *SRAM power
+for the chip's budget*).
 
-The clock-trunk report of release-5 passes: every one of the 831 clock
+The clock-trunk report of release-8 passes: every one of the 993 clock
 trunk nets lies on Metal4 and Metal5 at double width, with no wire below
 Metal4 (``clock_trunks.rpt``, ``make check-clock-layers``), and at least
 twice the minimum spacing from every other net outside pin access
 (``make check-clock-spacing``, nearest 0.422 um).
 
-The equivalence check of release-5 passed, but 185 of its 16,651 compare
-points, in the decimator's multipliers, rest on 20,000 random cycles rather
-than on a proof.
+The equivalence checks of release-8 passed, but the RTL check rests 185 of
+4,829 registers' next states, in the decimator's multipliers, on 64 random
+runs of 20,000 cycles rather than on a proof.
 
 The timing models hold for the edges that the sign-off drivers give at the
 input pins. They are compared with flat timing at the constraints' loads of
@@ -700,7 +743,8 @@ reached only at their outer edge.
 Figures of a new layout
 -----------------------
 
-The tables of these notes belong to release-5. From a new final layout,
+The tables of these notes belong to release-8 unless a section names
+another run. From a new final layout,
 ``make views integration-tables`` writes the pin, supply and insertion-delay
 tables again, ``make check-views`` the read-back and the comparison with
 flat timing, and ``make check-clock-layers`` the clock-trunk count. The

@@ -308,9 +308,32 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - skew with the SRAMs 0.540 ns (release-7 with 0.45 ns: 0.648 ns)
      - not read
+   * - release-7
+     - commit c327aac (tree from ``buf_4``, end spares, SRAM clock window 0.45 ns) from a clean checkout beside the locked limits, 8 threads; the carried trial
+     - final layout, views, whole sign-off
+     - +0.628 (sign-off)
+     - 0
+     - +0.050 fast (sign-off)
+     - 0
+     - SIGNOFF OPEN on the power goal alone (51.281 mW); skew 0.648 ns at global route, 0.565 ns at sign-off
+     - 669,904
+   * - release-8
+     - commit 4670a0a (release 2.0: the same with the SRAM clock window 0.35 ns) from a clean checkout beside the locked limits, empty home, 8 threads
+     - final layout, views, whole sign-off, ``--release``
+     - +0.620 (sign-off)
+     - 0
+     - +0.043 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; SIGNOFF OPEN on the power goal alone (51.322 mW), ``--release`` FAIL on it; skew 0.486 ns; own SRAM access power 35.40 mW
+     - 670,865
 
 Records
 -------
+
+* *Release 2.0* (release-8, release-7): the release run, its ``--release``
+  verdict, own checks, power by class and item against base-2, the SRAM
+  access count, the carried trial and the base digest
+  (``runs/release_8.rst``).
 
 * *Clock tree of release 2.0* (tree-20 to tree-23): where the ``buf_8``
   leaves came from, the three trials at global route and the SRAM clock
