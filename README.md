@@ -23,7 +23,7 @@ Release 2.0 is the next mask set on all layers, revision 0x03 of the block
 (`ID` 0x5754_4F03). It carries release 1.2's function (`CTRL.DED_STOP`) in
 the source, builds the clock tree from weaker cells and adds spare groups
 with a flip-flop of every clock domain at the west and east ends. **Release
-2.0 is declared at commit «HEAD»** with its power goal open. Its figures
+2.0 is declared at commit 258414c** with its power goal open. Its figures
 come from run release-8: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
 clean clone of commit 4670a0a beside the locked limits, with an empty home
 directory (153 minutes beside other runs). The commits after 4670a0a
@@ -128,7 +128,7 @@ Open:
 | 1.0 | 0x5754_4F01 | 72737dd | run release-4 (clean clone of 72594db) | SIGNOFF PASS under the limits of its time; under the present limits its power reads 58.25 mW over the workload's frames (run r10) | `git checkout 72737dd`, then `make signoff` (4 threads by default; run r10 repeated release-4) |
 | 1.1 | 0x5754_4F01 | 66d1667 | run release-5 (clean clone of 1f29c09); repeated by run base-1 | SIGNOFF OPEN: every check but the power goal (53.95 mW against at most 49.5 mW) | `git checkout 66d1667`, then `make signoff THREADS=8`; its GDS is the one that release 1.2's digest describes |
 | 1.2 | 0x5754_4F02 | b61923f | run release-6 (clean clone of 577c1ad) | SIGNOFF PASS in its own configuration (metal-only change on 1.1's base layers); 1.1's configuration OPEN on power | `git checkout b61923f`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`: rebuilds 1.1, checks its GDS against `signoff/base_1_1.digest`, applies the patches of `eco/` to a copy, runs the change and both sign-off configurations (188 minutes for a whole run of that commit on another machine) |
-| 2.0 | 0x5754_4F03 | «HEAD» | run release-8 (clean clone of 4670a0a) | SIGNOFF OPEN: every check but the power goal (51.32 mW against at most 49.5 mW); `--release` FAIL on the goal | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at the head; `make eco-base-check` compares the rebuilt GDS with `signoff/base_2_0.digest` |
+| 2.0 | 0x5754_4F03 | 258414c | run release-8 (clean clone of 4670a0a) | SIGNOFF OPEN: every check but the power goal (51.32 mW against at most 49.5 mW); `--release` FAIL on the goal | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at the head; `make eco-base-check` compares the rebuilt GDS with `signoff/base_2_0.digest` |
 
 Each release's own section of the README at its commit gives its figures
 and open items, and `runs/release_4.rst`, `runs/release_5.rst`,
