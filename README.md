@@ -206,8 +206,8 @@ the four-state reset simulation (`make check-reset`), a scan shift through
 every chain of the placed netlist (`make check-scan`), `signoff run --early`
 on the placed database, the floorplan, spare-cell and scan check
 (`make check-floorplan`) and its fail test on a far register and a wrongly
-clocked spare flop (`make check-floorplan-spare-test`). It took 26
-minutes (14 passed, 0 failed) on a clean clone of commit c327aac
+clocked spare flop (`make check-floorplan-spare-test`). It took 16
+minutes (15 passed, 0 failed) on a clean clone of commit f785ae7
 under `env -i` with no home directory, beside other runs.
 
 `make` builds the data cases, the netlist, the layout through the ECO stage,
