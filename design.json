@@ -78,7 +78,7 @@
       "+test=reset_ahb +seed=3",
       "+test=reset_aud +seed=4 +then=ded_audio_reset",
       "+test=reset_sweep +seed=5",
-      "+test=idle_config +seed=6",
+      "+test=idle_config +seed=6 +then=status_idle",
       "+test=windows +seed=7 +then=ded_stop"
     ]
   },
