@@ -160,6 +160,7 @@ module dockage_wto #(
   wire [11:0]  ded_address;
   wire         overrun_pulse;
   wire         lane_busy;
+  wire         mix_busy;
   wire         decimator_active;
 
   wire         access_param_lo_en;
@@ -217,7 +218,8 @@ module dockage_wto #(
     .ded_address(ded_address),
     .overrun_pulse(overrun_pulse),
     .frame_active(frame_active),
-    .lane_busy(lane_busy),
+    // STATUS.FRAME_ACTIVE spans the lane's pipeline to the mix buses' accumulate
+    .lane_busy(lane_busy | mix_busy),
     .decimator_active(decimator_active),
     .queued(queued),
     .frame_count(frame_count),
@@ -356,7 +358,8 @@ module dockage_wto #(
     .mix_tick_end(mix_tick_end),
     .mix_frame_end(mix_frame_end),
     .dump_valid(dump_valid),
-    .dump_data(dump_data)
+    .dump_data(dump_data),
+    .busy(mix_busy)
   );
 
   wto_decimator #(

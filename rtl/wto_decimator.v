@@ -182,7 +182,8 @@ module wto_decimator #(
   wire [9:0] result_address = bus_base(result_target_bus) + target_offset;
   wire       target_done = result_write & (result_target_bus == LAST_BUS);
 
-  assign active = input_busy | (ticks_ready != 3'd0) | engine_run | delay_en
+  // from the cycle in which a dump wakes the decimator to its last result
+  assign active = dump_valid | input_busy | (ticks_ready != 3'd0) | engine_run | delay_en
                 | tag_valid[0] | tag_valid[1] | tag_valid[2] | tag_valid[3] | tag_valid[4] | tag_valid[5]
                 | result_write | result_valid;
 
@@ -191,7 +192,7 @@ module wto_decimator #(
   // clock edge. A two-state simulation sees no reset edge while reset is held from time zero.
   wto_icg u_gate (
     .clk(clk),
-    .enable(active | dump_valid | ~rst_n),
+    .enable(active | ~rst_n),
     .scan_en(scan_en),
     .gclk(gclk)
   );

@@ -10,7 +10,8 @@ module wto_mixbus #(
   input  wire                      mix_tick_end,
   input  wire                      mix_frame_end,
   output reg                       dump_valid,
-  output wire [NUM_BUSES*24-1:0]   dump_data
+  output wire [NUM_BUSES*24-1:0]   dump_data,
+  output wire                      busy
 );
 
   // the lane's sample crosses most of the die, so it is captured here and
@@ -19,6 +20,11 @@ module wto_mixbus #(
   reg  signed [19:0]   sample;
   wire                 sample_clk;
   wire                 dump_clk;
+
+  // the accumulate cycle (the lane's cycle 18) of a tick's last voice; at a
+  // frame's end it follows the lane's last busy cycle, and every other
+  // voice's accumulate falls in a cycle in which the lane is busy
+  assign busy = tick_end;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
