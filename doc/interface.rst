@@ -8,9 +8,9 @@ specification*).
 Ports
 -----
 
-=====================  =====  ========  ====  =========================================
+=====================  =====  ========  ====  ==============================================================
 port                   dir    clock     edge  description
-=====================  =====  ========  ====  =========================================
+=====================  =====  ========  ====  ==============================================================
 ``core_clk``           in               west  core clock, 100 MHz
 ``core_rst_n``         in     async     west  core reset, active low
 ``aud_rst_n``          in     async     west  audio-side reset, active low
@@ -31,12 +31,12 @@ port                   dir    clock     edge  description
 ``scan_in[9:0]``       in               west  scan chain inputs
 ``scan_out[9:0]``      out              west  scan chain outputs
 ``aud_clk``            in               east  audio clock, 12.288 MHz
-``aud_req``            in     aud_clk   east  frame request, one-cycle pulse
+``aud_req``            in     aud_clk   east  frame request; each ``aud_clk`` cycle at 1 is one request
 ``aud_valid``          out    aud_clk   east  sample valid
 ``aud_ready``          in     aud_clk   east  serializer ready
 ``aud_data[23:0]``     out    aud_clk   east  sample, two's complement
 ``aud_chan[3:0]``      out    aud_clk   east  bus index of the sample
-=====================  =====  ========  ====  =========================================
+=====================  =====  ========  ====  ==============================================================
 
 Every output comes straight from a register. ``scan_in[0]`` to
 ``scan_in[7]`` feed the core chains, ``scan_in[8]`` the hclk chain and
@@ -102,6 +102,9 @@ offset      register            access  reset        content
 0x8000      ``TABLE_RAW``       RO      none         table SRAMs, ``0x8000 + 8 n + 4 h``
 ==========  ==================  ======  ===========  ===================================
 
+In the registers from ``ID`` to ``TABLE_WRITE``, bits that are not named
+read 0 and ignore writes, and ``TABLE_WRITE`` reads 0.
+
 Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 ``VOICE`` with ``v`` above 119 and ``PHASE`` beyond ``a`` = 255.
 
@@ -113,7 +116,8 @@ reads 0.
 ``FABRIC_STATUS``
    Bit 0 ``CORE_RESET`` is 1 while the core is in reset as seen in the hclk
    domain. Bits 3:1 hold the number of entries in the write FIFO (0 to 4),
-   and read 0 while ``CORE_RESET`` is 1.
+   and read 0 while ``CORE_RESET`` is 1. A write is counted from the cycle
+   after its data phase.
 
 ``CTRL``
    Bit 0 ``STOP``: while 1, no new frame starts. A frame in progress
@@ -173,8 +177,9 @@ reads 0.
 ``PHASE``
    Word ``a`` (0 to 255) of the phase SRAM. Writes go through port B and
    reads through port A, in the phase window. Bits 23:0 hold the phase.
-   Bits 31:24 are stored as written, and every phase update of a voice
-   writes them as 0.
+   Bits 31:24 are stored as written, and every phase update of a voice,
+   committed or not, writes them as 0. A voice that is not committed writes
+   bits 23:0 back unchanged and bits 31:24 as 0.
 
 ``DELAY``
    Word ``a`` (0 to 1023) of the delay-line SRAM, served in a cycle that the
@@ -208,10 +213,8 @@ Where requests meet
      - in order; accesses after a commit wait for its flip
    * - ``VOICE`` write while the lane reads the voice
      - the lane reads the active page, the write goes to the inactive page, so the order is free
-   * - ``PHASE`` write and the lane's update of the
-     - the write is done in the phase window, so the
-   * - same voice
-     - voice's next update starts from the written value
+   * - ``PHASE`` write and the lane's update of the same voice
+     - the write is done in the phase window, so the voice's next update starts from the written value
    * - ``PHASE`` read of a voice being updated
      - returns the phase after the voice's last update
    * - ``TABLE_WRITE`` while voices read that word

@@ -50,9 +50,10 @@ so each dump holds exactly the 120 contributions of one tick.
 Between frames the lane is idle and clock-gated. A frame starts when all of
 the following hold: a request is queued, ``CTRL.STOP`` is 0, the clear that
 follows core reset is done, and the output buffer half that the frame's result will use is free (see
-*Frame requests and the output stream*). The next frame is decided in the
-cycle in which the running frame issues its last voice (voice 119 of tick
-15). Frames whose requests are queued in time run back to back, so each
+*Frame requests and the output stream*). The frame starts (cycle F) in the
+cycle after the first one in which all of them hold in the core. The next
+frame is decided in the cycle in which the running frame issues its last
+voice (voice 119 of tick 15). Frames whose requests are queued in time run back to back, so each
 takes exactly 2,048 cycles.
 
 ``CTRL.STOP`` is set by software, or by the lane while ``CTRL.DED_STOP`` is 1
@@ -426,7 +427,7 @@ place of the input that the formula names.
 
 Bus ``b`` owns the 69 words from address ``69 b``, and slot ``s`` of a
 branch is at ``69 b + offset + s``. Words from ``69 NUM_BUSES`` to 1,023 are
-not used.
+not used, and keep what is written at any time.
 
 =====  ==========  =========  ===========  ==========
 stage  odd offset  odd words  even offset  even words
@@ -463,20 +464,20 @@ the start of a tick's reads.
 Per frame and bus the decimator makes 30 writes (16, 8, 4 and 2 stage
 inputs) and 8 x 5 + 4 x 5 + 2 x 9 + 1 x 27 = 105 reads, 135 accesses in all.
 
-=========  ===========  =====  ===========  =====  =======  ============  ===========
+=========  ===========  =====  ===========  =====  =======  ============  ==================
 NUM_BUSES  port cycles  limit  delay words  limit  ticks    result_last,  result_last,
-           per frame                               waiting  back to back  after idle
-=========  ===========  =====  ===========  =====  =======  ============  ===========
+           per frame                               waiting  back to back  no frame following
+=========  ===========  =====  ===========  =====  =======  ============  ==================
 6          810          1,900  414          1,024  3        320           308
 7          945          1,900  483          1,024  3        372           358
 8          1,080        1,900  552          1,024  4        432           408
 9          1,215        1,900  621          1,024  4        485           458
 10         1,350        1,900  690          1,024  5        548           508
-=========  ===========  =====  ===========  =====  =======  ============  ===========
+=========  ===========  =====  ===========  =====  =======  ============  ==================
 
 The two right-hand columns give the edges from the loading of a frame's
-tick 15 dump to the loading of its ``result_last``, with frames back to back
-and for a frame that follows an idle decimator. "Ticks waiting" is the most
+tick 15 dump to the loading of its ``result_last``, with the next frame back
+to back, and with no frame following. "Ticks waiting" is the most
 ticks whose input is written and whose outputs are not all issued. The work
 of a tick's dump therefore spreads over up to five ticks, and the stage 1
 reads run at most two ticks behind the newest dump, within the six ticks
@@ -532,8 +533,8 @@ condition.
 Frame requests and the output stream
 ------------------------------------
 
-``aud_req`` is a one-cycle pulse on ``aud_clk``. Every request is either
-accepted or refused in the audio domain at once. Requests are numbered from
+Each ``aud_clk`` cycle with ``aud_req`` at 1 is one request. Every request
+is either accepted or refused in the audio domain at once. Requests are numbered from
 0 in the order in which they are accepted since the later of the last core
 reset and the last audio reset. The audio side keeps ``outstanding``, the
 number of accepted requests whose own frame has not yet been handed over to
@@ -709,7 +710,9 @@ reset asserted alone          effect in the domains that stay out of reset
                               frame in the lane and the decimator's work
                               without handing any result over, and resets the
                               output buffer to two frames of zeros. Request
-                              numbering restarts.
+                              numbering restarts. An overrun refused less than
+                              about 100 ns before ``aud_rst_n`` falls may not
+                              be counted.
 ============================  =================================================
 
 An AHB write that completes before the core reset is seen in the hclk
@@ -848,10 +851,13 @@ Clock tree
 The core tree starts at the west pin. Every clock net above the leaf level
 is routed on Metal4 and Metal5 at double width and double spacing. Leaf
 clusters hold at most 8 sinks because of the library's fanout limit of 8,
-and a clock net that the tree builder leaves with more loads is split. The
-branch and repeater buffers are ``sg13g2_buf_8``, with a repeater every
-200 um, and the leaf buffers ``sg13g2_buf_2``, which drew a third less tree
-power than ``sg13g2_buf_16`` branches at equal skew and slew.
+and a clock net that the tree builder leaves with more loads is split
+behind ``sg13g2_buf_8`` buffers. The root, branch, leaf-cluster and repeater
+buffers are ``sg13g2_buf_4``, with a repeater every 200 um, and the tree is
+balanced with ``sg13g2_buf_2``. A tree buffer whose net needs it for its
+slew is made stronger. Each SRAM's clock pin has an ``sg13g2_buf_8`` of its
+own, fed from the ungated tree, which clocks the macro ahead of the
+registers within the skew window.
 Core skew over every sink, macro clock pins included, stays within 0.6 ns,
 and clock transition within 0.4 ns at every corner. ``hclk`` and
 ``aud_clk`` get small local trees under the same rules.
