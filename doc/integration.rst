@@ -17,8 +17,13 @@ Release 2.0
 -----------
 
 Release 2.0 is revision 0x03 of the block: ``ID`` reads 0x5754_4F03, and
-its RTL carries release 1.2's function (``CTRL.DED_STOP``) with no other
-change visible to software. It is a new mask set on all layers, so every
+its RTL carries release 1.2's function (``CTRL.DED_STOP``). The one change
+visible to software is in ``STATUS``: releases 1.0 to 1.2 read
+``FRAME_ACTIVE`` and ``DECIMATOR_ACTIVE`` 0 together for two core cycles
+at the end of every frame, before the decimator takes the frame's last
+dump, so on them a poll that sees both 0 with ``STOP`` set must find
+both 0 again in a reading at least two core cycles later before it uses
+``DELAY``. It is a new mask set on all layers, so every
 view must be taken again from this release. The outline, pins, supplies,
 clocks, modes and timing budgets at the ports are those of release 1.1.
 For the chip three things change:

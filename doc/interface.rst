@@ -109,9 +109,11 @@ Every other address inside 0x0000 to 0xFFFF is outside the map. So are
 ``VOICE`` with ``v`` above 119 and ``PHASE`` beyond ``a`` = 255.
 
 This is release 2.0, revision 0x03, whose RTL carries release 1.2's
-function. Release 1.2 differs only in ``ID``, which reads 0x5754_4F02.
-Release 1.1 reads 0x5754_4F01, and its ``CTRL`` bit 1 is not stored and
-reads 0.
+function. Release 1.2 reads ``ID`` 0x5754_4F02. Release 1.1 reads
+0x5754_4F01, and its ``CTRL`` bit 1 is not stored and reads 0. In releases
+1.0 to 1.2, ``STATUS.FRAME_ACTIVE`` and ``DECIMATOR_ACTIVE`` read 0 together
+for two core cycles at the end of every frame, while the work of the
+frame's last dump is still to come.
 
 ``FABRIC_STATUS``
    Bit 0 ``CORE_RESET`` is 1 while the core is in reset as seen in the hclk

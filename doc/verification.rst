@@ -186,7 +186,7 @@ that it cannot let a silent design pass.
        outcome, the next access, ``QUEUED`` against the answers offered, and
        that no frame starts.
      - R1, R2, S1
-   * - ``+test=idle_config``
+   * - ``+test=idle_config +seed=6 +then=status_idle``
      - With the audio side in reset, then with no requests: reset values,
        read-only registers, ERROR for every refused transfer, phase and
        delay lines cleared, the page protocol seen through ``VOICE`` and
@@ -197,6 +197,11 @@ that it cannot let a silent design pass.
        (addresses that toggle every address bit, in both polarities), and
        encoded table words carry the check bits of the SEC-DED code.
        ``STOP`` holds accepted requests and a running frame finishes.
+       Then ``status_idle``: 64 frames, each with ``STOP`` set 1,000 to
+       1,800 core cycles after its start and nothing queued, while
+       ``STATUS`` is read back to back; once ``FRAME_ACTIVE`` and
+       ``DECIMATOR_ACTIVE`` read 0 together, neither may read 1 again
+       within 8 us.
      - R4, R5, R8
    * - ``+test=windows +seed=7 +then=ded_stop``
      - Phase writes to voices 0 to 2 and reads of voices 117 to 119 at
