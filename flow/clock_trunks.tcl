@@ -238,7 +238,10 @@ proc release_trunks {held} {
 
 # A via stack on a pin off the Metal4 track lands beside the double-width
 # wire, and the two leave a notch that the router's own pass lets through.
-# Each notch the checker reports between shapes of one trunk is filled.
+# Each notch the checker reports between shapes of one trunk is filled. Where
+# such shapes meet at a corner with less than the layer's width in common,
+# the checker reports it as NS Metal (run release-9), which the same fill
+# closes; the next round's check shows that it did.
 proc fill_trunk_notches {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -251,7 +254,7 @@ proc fill_trunk_notches {report} {
       set sources {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer_name]} {
-      if {$type ne "Metal Spacing" || ![regexp {^net:(\S+)$} [string trim $sources] -> net_name]} {
+      if {$type ni {"Metal Spacing" "NS Metal"} || ![regexp {^net:(\S+)$} [string trim $sources] -> net_name]} {
         error "route_trunks: $type at ($x0, $y0) on $layer_name between $sources is not a notch of one trunk"
       }
       set net [$block findNet $net_name]
