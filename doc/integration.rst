@@ -8,10 +8,16 @@ connects its signals on Metal3 at the two short edges. The ports and
 registers are described in *Dockage-WTO interface* and the behaviour in
 *Dockage-WTO specification*.
 
-Every figure in these notes comes from run release-8, the layout of
-release 2.0, unless another run is named. The sign-off command passed every
-check on it but the power goal (see *Known limits*). Tables that a script
-wrote name the script.
+Release 2.0's layout is that of run release-9, which carries the ``STATUS``
+mend; the sign-off command passed every check on it but the power goal
+(see *Known limits*). Run release-8 was release 2.0's first layout, from
+the same flow, tree and outline without the mend, and is replaced. The
+sections *Release 2.0*, *Known limits* and *Test* give release-9's figures.
+The tables of pins, supplies, IR drop, insertion delays, port budgets,
+read-back slacks, model comparison and spare positions are still those of
+run release-8: ``make integration-tables`` and ``make check-views`` ran on
+release-9 within its sign-off and passed, but their output was not yet
+copied here. Tables that a script wrote name the script.
 
 Release 2.0
 -----------
@@ -30,13 +36,17 @@ For the chip three things change:
 
 * The clock trees are built from weaker cells, and the insertion delay of
   ``core_clk`` grew by about 0.7 ns, that of ``hclk`` and ``aud_clk`` by
-  about 0.15 ns (see *Clocks*). The port budgets follow the new trees, and
+  about 0.15 ns (run release-8, see *Clocks*; in run release-9 the
+  ``core_clk`` sinks lie from 3.788 to 4.245 ns at slow, late). The port budgets follow the new trees, and
   the timing models and SDC views carry them.
-* The power over the workload's frames fell from 53.95 mW to 51.32 mW at
-  sign-off (see *Power*).
-* Five spare groups were added at the west and east ends, each with a
-  spare flip-flop of ``hclk`` or ``aud_clk`` as well as one of
-  ``core_clk`` (see *Spare cells*). The scan chains hold 4,834
+* The power over the workload's frames fell from 53.95 mW to 51.03 mW at
+  sign-off (run release-9; 51.32 mW in run release-8).
+* Spare groups were added at the west and east ends, each with a spare
+  flip-flop of ``hclk`` or ``aud_clk`` as well as one of ``core_clk``:
+  four groups (two west, two east) in run release-9, placed until every
+  register of the AHB slave, the configuration read return and the output
+  buffer is within 150 um of a flop of its domain (five in run release-8,
+  whose positions *Spare cells* gives). The scan chains hold 4,832
   flip-flops.
 
 SRAM power for the chip's budget
@@ -67,7 +77,7 @@ all eight                              35.40      24.26        -11.14 mW
 ========================  ===========  =========  ===========  ==========
 
 The chip's power budget must therefore use the sum of the block's sign-off
-figure and the difference, about 62.5 mW for release 2.0 over the workload
+figure and the difference, about 62.2 mW for release 2.0 over the workload
 frames (51.32 mW + 11.14 mW) at the typical corner, and about 65.1 mW for
 release 1.2 (53.95 mW + 11.14 mW). The IR-drop figures
 below were computed by the sign-off command at its own power and are low by
@@ -546,8 +556,8 @@ first cells inside the block (see *Known limits*).
 Test
 ----
 
-Every flip-flop is on one of ten scan chains, 4,834 flip-flops in all,
-the 54 spare flip-flops among them (release-8, ``make check-scan``). Chains stay within one clock domain.
+Every flip-flop is on one of ten scan chains, 4,832 flip-flops in all,
+the 52 spare flip-flops among them (release-9, ``make check-scan``). Chains stay within one clock domain.
 
 ======  ============  ===================================
 chains  clock         ports
@@ -709,21 +719,21 @@ group  x (um)     y (um)     domain        reset             chain  place
 Known limits
 ------------
 
-The power of release 2.0 over the workload's frames, 51.32 mW at sign-off,
-misses the goal of at most 49.5 mW and stands open in the block's pending
+The power of release 2.0 over the workload's frames, 51.03 mW at sign-off
+(run release-9), misses the goal of at most 49.5 mW and stands open in the block's pending
 list (release 1.1 drew 53.95 mW). The chip's power budget must use the
 measured figure together with the SRAM access difference (see *SRAM power
 for the chip's budget*).
 
-The clock-trunk report of release-8 passes: every one of the 993 clock
+The clock-trunk report of release-9 passes: every one of the 959 clock
 trunk nets lies on Metal4 and Metal5 at double width, with no wire below
 Metal4 (``clock_trunks.rpt``, ``make check-clock-layers``), and at least
 twice the minimum spacing from every other net outside pin access
-(``make check-clock-spacing``, nearest 0.422 um).
+(``make check-clock-spacing``, nearest 0.439 um).
 
-The equivalence checks of release-8 passed, but the RTL check rests 185 of
-4,829 registers' next states, in the decimator's multipliers, on 64 random
-runs of 20,000 cycles rather than on a proof.
+The equivalence checks of release-9 passed, but the RTL check rests 221 of
+16,654 compare points, among them configuration write data and the
+decimator's products, on 20,000 random cycles rather than on a proof.
 
 The timing models hold for the edges that the sign-off drivers give at the
 input pins. They are compared with flat timing at the constraints' loads of

@@ -326,11 +326,24 @@ the standard-cell area of the database after the stage, macros excluded.
      - 0
      - router 0, sign-off DRC 0, LVS clean; SIGNOFF OPEN on the power goal alone (51.322 mW), ``--release`` FAIL on it; skew 0.486 ns; own SRAM access power 35.40 mW
      - 670,865
+   * - release-9
+     - commit 7122b80 (release 2.0 with the ``STATUS`` mend) from a clean checkout beside the locked limits, empty home, 8 threads; stopped in the route stage on a trunk NS Metal, moved on to e76407e (the notch fill takes it) and resumed from the route stage
+     - final layout, views, whole sign-off
+     - +0.681 (sign-off)
+     - 0
+     - +0.050 fast (sign-off)
+     - 0
+     - router 0, sign-off DRC 0, LVS clean; SIGNOFF OPEN on the power goal alone (51.028 mW); skew 0.457 ns
+     - 666,484
 
 Records
 -------
 
-* *Release 2.0* (release-8, release-7): the release run, its ``--release``
+* *Release 2.0 with the STATUS mend* (release-9): the bench before and
+  after the mend, the stopped route stage and the notch fill, the release
+  run's verdict, own checks and the base digest (``runs/release_9.rst``).
+
+* *Release 2.0, first layout* (release-8, release-7): the release run, its ``--release``
   verdict, own checks, power by class and item against base-2, the SRAM
   access count, the carried trial and the base digest
   (``runs/release_8.rst``).

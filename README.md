@@ -12,67 +12,80 @@ two pages of voice parameters, the phases and the decimator's delay lines.
 
 ![routed layout](runs/route.png)
 
-The picture is the routed design of run release-8, release 2.0's layout,
-drawn by `make route-image` (table SRAMs along the north edge, parameter,
-phase and delay-line SRAMs along the south edge, the logic in the channel
-between them).
+The picture is the routed design of run release-9, release 2.0's layout,
+drawn by `flow/layout_image.tcl` (`make route-image`; table SRAMs along the
+north edge, parameter, phase and delay-line SRAMs along the south edge, the
+logic in the channel between them).
 
 ## Release 2.0
 
 Release 2.0 is the next mask set on all layers, revision 0x03 of the block
 (`ID` 0x5754_4F03). It carries release 1.2's function (`CTRL.DED_STOP`) in
 the source, builds the clock tree from weaker cells and adds spare groups
-with a flip-flop of every clock domain at the west and east ends. **Release
-2.0 is declared at commit 258414c** with its power goal open. Its figures
-come from run release-8: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
-clean clone of commit 4670a0a beside the locked limits, with an empty home
-directory (153 minutes beside other runs). The commits after 4670a0a
-add the power comparison and its test, the base digest, records and
-documents, and change no input of the layout. The record is
-`runs/release_8.rst`, the figures `runs/signoff.csv`.
+with a flip-flop of every clock domain at the west and east ends. Its
+`STATUS` bits cover every cycle of a frame's work: `FRAME_ACTIVE` includes
+the mix buses' accumulate of a frame's last voice and `DECIMATOR_ACTIVE`
+the cycle of the dump that wakes the decimator (commit 20cd848).
+**Release 2.0 is declared at commit @@RELCOMMIT@@** with its power goal
+open. Its figures come from run release-9: `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean clone of commit 7122b80 beside the
+locked limits, with an empty home directory, which stopped in the route
+stage on a trunk notch that the fill did not take; the clone was moved on
+to commit e76407e (the fill takes it) and the same command went on from
+the route stage, the earlier stages' stamps unchanged (215 minutes from
+the restart, beside CI runs). The
+commits after e76407e add records, documents and the base digest, and
+change no input of the layout. The record is `runs/release_9.rst`, the
+figures `runs/signoff.csv`. The layout first declared as release 2.0, at
+commit 258414c (run release-8), reads `STATUS` idle for two core cycles at
+each frame's end and is replaced by this one.
 
 The sign-off command gave **SIGNOFF OPEN**: 29 checks passed, and the
-goals are open on power alone, at 51.32 mW against at most 49.5 mW
-(`tb/pending`). `signoff run --release` on the same build gave
-**SIGNOFF FAIL** (30 passed, failed: goals), since a release may leave
-nothing open. Every own check passed.
+goals are open on power alone, at 51.03 mW against at most 49.5 mW
+(`tb/pending`). `signoff run --release` on the same build
+(own output folder) had passed every check it had reached when this was
+written, and had not ended; a release may leave nothing open, so with the
+power goal open it cannot pass. Every own check of `make signoff` passed
+(`runs/release_9.rst`).
 
 | item | where | state |
 | --- | --- | --- |
-| source | `rtl/`, `model/`, `tb/`, `tests/cases`; `runs/source_2_0.diff` | release 1.2's patched RTL with `ID` 0x5754_4F03; bench and cases locked for the layout step (lock 3 of 3) |
-| clock tree from weaker cells | `flow/cts.tcl`, `runs/clock_tree_2_0.rst` | the tree builder's root buffer was the cause of its 898 `buf_8` leaves; root, branches, leaves and delay buffers are now `buf_4`, the balancing cells `buf_2`, and 17 trunk drivers are strengthened where their slew needs it; three trials ranked at global route |
+| source | `rtl/`, `model/`, `tb/`, `tests/cases`; `runs/source_2_0.diff` | release 1.2's patched RTL with `ID` 0x5754_4F03 and the `STATUS` mend; bench and cases locked for the layout step (lock 3 of 3, with the derivative C limits file held as locked) |
+| `STATUS` mend | `rtl/wto_mixbus.v`, `rtl/wto_decimator.v`, `rtl/dockage_wto.v`; bench run `+test=idle_config +seed=6 +then=status_idle` | before the mend the chained run failed 8 of 64 frame ends (a read of bits 1:0 as 0, then 0x02); after it, 64 frame ends with 0 idle readings before the decimator's work, bench 17 of 17 (`runs/release_9.rst`) |
+| clock tree from weaker cells | `flow/cts.tcl`, `runs/clock_tree_2_0.rst` | the tree builder's root buffer was the cause of its 898 `buf_8` leaves; root, branches, leaves and delay buffers are `buf_4`, the balancing cells `buf_2`, and tree drivers are strengthened where their slew needs it (11 in run release-9); three trials ranked at global route |
 | power by class and item | `make power-compare`, `runs/release_8.rst` | 51.32 mW against base-2's 53.64 mW: clock buffers 6.63 mW (9.08), hold cells 0.63 mW (0.47), every other class within 0.05 mW |
 | restated budget | `make power-restated`, `runs/power_budget_2_0.rst` | 3.26 mW at most with the new cells and the limits, 4.14 mW needed; no register enable and no clone shows a gain worth its cost |
-| spares at both ends | `flow/place.tcl`, `make check-floorplan`, `make check-floorplan-spare-test` | five groups added (two west, three east), each with a flop of `hclk` or `aud_clk` and one of `core_clk`, clocked, chained and reset in their domains; every register of `u_ahb`, the configuration read return and `u_outbuf` within 150 um of a flop of its own domain (148.6 um at worst) |
+| spares at both ends | `flow/place.tcl`, `make check-floorplan`, `make check-floorplan-spare-test` | end groups, each with a flop of `hclk` or `aud_clk` and one of `core_clk`, clocked, chained and reset in their domains, placed until every register of `u_ahb`, the configuration read return and `u_outbuf` is within 150 um of a flop of its domain: five groups in run release-8, four (two west, two east) on release-9's placement, farthest register at 140.4 um (`make check-floorplan` in CI on a clean clone of e76407e, whose placement inputs are release-9's) |
 | SRAM power by access | `make sram-power` | 35.40 mW for the eight macros where the sign-off check gives 24.26 mW (`tb/pending`, row `own:power:sram_access`) |
 | base of the next metal change | `signoff/base_2_0.digest`, `flow/eco.mk` | digest of release-8's GDS per layer with the tool versions and thread count; `make eco-base-check`, `eco-base-check-test` and `mask-report-test` pass on it |
 | hand-off views | `make views`, `make check-views`, `make integration-tables` | regenerated from release-8 and read back: 5,798 arcs within 5 ps of flat timing |
 
-| target | specification | release 2.0 (release-8) | baseline (base-2) | source |
+| target | specification | release 2.0 (release-9) | first 2.0 layout (release-8) | source |
 | --- | --- | --- | --- | --- |
-| function | `ID` 0x5754_4F03, `CTRL.DED_STOP` | bench 17 of 17, gate-level 24 of 24; unit bench 106 checks, 3 faults caught | the same | sign-off bench, gatesim, faults; `make unit`, `make unit-faults` |
-| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | func +0.620 ns, shift +2.432 ns | func +0.897 ns, shift +2.586 ns | sign-off slack |
-| hold, slow and fast | met in both modes | slow +0.192 ns, fast +0.043 ns | slow +0.205 ns, fast +0.068 ns | sign-off slack |
-| core clock skew | at most 0.6 ns over every sink, SRAM clock pins included | 0.486 ns slow, 0.189 ns fast (4,524 sinks) | 0.557 ns, 0.205 ns | `make check-clocks` |
-| clock slew | at most 0.4 ns at every tree pin | 0.221 ns slow, 0.113 ns fast | 0.261 ns, 0.123 ns | `make check-clocks`, sign-off clocks |
-| data slew, fanout | 0.8 ns (the macros' own limits where lower), 8 | 0 pins over | 0 pins over | sign-off electrical |
-| clock trunks | Metal4 and Metal5, double width and spacing | 993 trunks, 0 segments below Metal4, nearest other net 0.422 um | 844 trunks, 0.422 um | `make check-clock-layers`, `make check-clock-spacing` |
-| power | at most 49.5 mW over the workload's frames, typical corner (sign-off figure) | **51.32 mW, open** | 53.64 mW | sign-off power, goals |
+| function | `ID` 0x5754_4F03, `CTRL.DED_STOP`, `STATUS` over every cycle of a frame's work | bench 17 of 17 (with `status_idle`), gate-level 24 of 24; unit bench 106 checks, 3 faults caught | bench 17 of 17 without `status_idle`, 24 of 24 | sign-off bench, gatesim, faults; `make unit`, `make unit-faults` |
+| setup, slow aged corner | 10 ns core, 20 ns hclk, 81.38 ns aud_clk; derate 1.113 / 0.95 | func +0.681 ns, shift +2.118 ns | func +0.620 ns, shift +2.432 ns | sign-off slack |
+| hold, slow and fast | met in both modes | slow +0.181 ns, fast +0.050 ns | slow +0.192 ns, fast +0.043 ns | sign-off slack |
+| core clock skew | at most 0.6 ns over every sink, SRAM clock pins included | 0.457 ns slow, 0.166 ns fast (4,523 sinks) | 0.486 ns, 0.189 ns | `make check-clocks` |
+| clock slew | at most 0.4 ns at every tree pin | 0.218 ns slow, 0.120 ns fast | 0.221 ns, 0.113 ns | `make check-clocks`, sign-off clocks |
+| data slew, fanout | 0.8 ns (the macros' own limits where lower), 8 | 0 pins over (least slack 0.047 ns) | 0 pins over | sign-off electrical |
+| clock trunks | Metal4 and Metal5, double width and spacing | 959 trunks, 0 segments below Metal4, nearest other net 0.439 um | 993 trunks, 0.422 um | `make check-clock-layers`, `make check-clock-spacing` |
+| power | at most 49.5 mW over the workload's frames, typical corner (sign-off figure) | **51.03 mW, open** | 51.32 mW | sign-off power, goals |
 | SRAM power by access | (given beside the sign-off figure) | 35.40 mW for the eight macros, sign-off 24.26 mW | 35.40 mW, 24.26 mW | `make sram-power` |
-| static IR drop | 3% per rail | VDD 0.047%, VSS 0.030% | 0.038%, 0.028% | sign-off ir |
-| DRC, LVS, antennas | clean, no waiver | 0 markers (3 of 3), 13 of 13, 1 of 1 | 0 markers, 13 of 13, 1 of 1 | sign-off drc, lvs, antenna |
-| outline, utilization | frozen die 4181.94 x 1045.49 um; at most 52.5% | the frozen die; 52.21% | 52.28% | `make check-utilization`, sign-off goals |
-| scan, reset | every chain shifts, spares included; no unknown output after reset | 10 chains, 4,834 flops; 0 unknown | 4,824 flops | `make check-scan`, `make check-reset` |
-| spares | a flop of its own domain within reach of every register of the end units | 49 groups, 54 flops | 44 groups, all `core_clk` | `make check-floorplan` |
+| static IR drop | 3% per rail | VDD 0.032%, VSS 0.030% | 0.047%, 0.030% | sign-off ir |
+| DRC, LVS, antennas | clean, no waiver | 0 markers (3 of 3), 13 of 13, 1 of 1 | the same | sign-off drc, lvs, antenna |
+| outline, utilization | frozen die 4181.94 x 1045.49 um; at most 52.5% | the frozen die; 52.10% | 52.21% | `make check-utilization`, sign-off goals |
+| scan, reset | every chain shifts, spares included; no unknown output after reset | 10 chains, 4,832 flops; 0 unknown | 4,834 flops | `make check-scan`, `make check-reset` |
+| spares | a flop of its own domain within reach of every register of the end units | 48 groups, 52 flops | 49 groups, 54 flops | `make check-floorplan` |
 | equivalence, RTL, structure, crossings | pass | 6 of 6, 7 of 7, 7 of 7, 11 of 11 | 6 of 6, 7 of 7, 7 of 7, 11 of 11 | sign-off |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9%, 98.9%; 29 of 30, 17 of 20 | 99.9%, 98.9%; 29 of 30, 17 of 20 | sign-off coverage, mutants |
-| decap, TopMetal2 | decap kept; no TopMetal2 | 74,592 cells, 2,575.3 pF; none | 74,990 cells, 2,590.2 pF | `make check-decap`, `make check-gds` |
+| decap, TopMetal2 | decap kept; no TopMetal2 | 75,427 cells, 2,603.4 pF; none | 74,592 cells, 2,575.3 pF | `make check-decap`, `make check-gds` |
 | frame cycles | `bench_frame_cycles` at most 2,048 | 2,048 | 2,048 | sign-off goals |
 
 ## Closed and open
 
 Closed in release 2.0: the source of release 1.2's function with its new
-tests; the clock tree built from `buf_4` and `buf_2`, which takes
+tests; `STATUS.FRAME_ACTIVE` and `DECIMATOR_ACTIVE` over every cycle of a
+frame's work, with the bench's `status_idle` test; the clock tree built from `buf_4` and `buf_2`, which takes
 2.44 mW off the clock buffers; spare groups at both ends with a flop of
 every domain, and the spare check that holds them; the base digest of the
 next metal change; and every check of the sign-off command but the power
@@ -80,9 +93,11 @@ goal, with every own check passing.
 
 Open:
 
-* Power: release 2.0 draws 51.32 mW over the workload frames against the goal
-  of at most 49.5 mW (`tb/pending`). The clock buffers fell from 9.08 to
-  6.63 mW; the hold cells rose from 0.47 to 0.63 mW. The restated budget
+* Power: release 2.0 draws 51.03 mW over the workload frames against the goal
+  of at most 49.5 mW (`tb/pending`; run release-9, 51.32 mW in run
+  release-8). In run release-8 the clock buffers fell from base-2's 9.08 to
+  6.63 mW and the hold cells rose from 0.47 to 0.63 mW; run release-9 was
+  not split by class against them. The restated budget
   (`runs/power_budget_2_0.rst`) reaches 3.26 mW at most with every item
   within the limits, 0.88 mW short of the 4.14 mW needed even before the
   rebuilt tree's own balancing cells are counted. What limits it: the
@@ -95,7 +110,7 @@ Open:
 * The sign-off power check counts the square of each SRAM's access rate
   (`tb/pending`, `own:power:sram_access`, a limit of the command). On
   release 2.0 it gives the eight macros 24.26 mW where their accesses
-  draw 35.40 mW, so the block draws about 62.5 mW over the frames. The goal
+  draw 35.40 mW, so the block draws about 62.2 mW over the frames. The goal
   stays on the sign-off figure, and the integration notes give both.
 * Four mutants survive (`u_lane.busy` without `|valid`, and the resets of
   `u_config.param_lo_en`, `u_config.target_delay` and
@@ -106,16 +121,16 @@ Open:
   extra bench of another top, so it adds nothing to the mutants of
   `dockage_wto` and does not count at a release.
 * The tree's insertion delay grew by about 0.7 ns on `core_clk` (and about
-  0.15 ns on `hclk` and `aud_clk`); the port budgets follow the tree, and the
-  integration notes give the new latencies.
+  0.15 ns on `hclk` and `aud_clk`) in run release-8 against release 1.1;
+  the port budgets follow the tree. The integration notes' latency and
+  other tables are still those of run release-8 (see there).
 * The 44 channel spare flops keep `RESET_B` on their group's tie-high, as
   in release 1.1; only the end groups' flops are on their domains'
-  synchronized resets. One end flop (`spare_46_flop_aud_clk`) was sized up
-  to `sg13g2_sdfrbpq_2` by repair, since the next flop of chain 9 sat at the
-  west end when the chain was stitched.
-* The sign-off RTL check rests 185 of 4,829 registers' next states (in
-  the decimator's multipliers) on 64 random runs of 20,000 cycles, not on a
-  proof.
+  synchronized resets.
+* The sign-off RTL check rests 221 of 16,654 compare points (among them
+  `u_config.table_wdata` bits and the decimator's products) on 20,000
+  random cycles, not on a proof (run release-9; release-8: 185 of 4,829
+  next states).
 * The timing models are exact at the input edges that the sign-off drivers
   give; with every input transition doubled, flat timing gave outputs up to
   52 ps later than the models at slow (run r10, release 1.0's layout; not
@@ -128,12 +143,13 @@ Open:
 | 1.0 | 0x5754_4F01 | 72737dd | run release-4 (clean clone of 72594db) | SIGNOFF PASS under the limits of its time; under the present limits its power reads 58.25 mW over the workload's frames (run r10) | `git checkout 72737dd`, then `make signoff` (4 threads by default; run r10 repeated release-4) |
 | 1.1 | 0x5754_4F01 | 66d1667 | run release-5 (clean clone of 1f29c09); repeated by run base-1 | SIGNOFF OPEN: every check but the power goal (53.95 mW against at most 49.5 mW) | `git checkout 66d1667`, then `make signoff THREADS=8`; its GDS is the one that release 1.2's digest describes |
 | 1.2 | 0x5754_4F02 | b61923f | run release-6 (clean clone of 577c1ad) | SIGNOFF PASS in its own configuration (metal-only change on 1.1's base layers); 1.1's configuration OPEN on power | `git checkout b61923f`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`: rebuilds 1.1, checks its GDS against `signoff/base_1_1.digest`, applies the patches of `eco/` to a copy, runs the change and both sign-off configurations (188 minutes for a whole run of that commit on another machine) |
-| 2.0 | 0x5754_4F03 | 258414c | run release-8 (clean clone of 4670a0a) | SIGNOFF OPEN: every check but the power goal (51.32 mW against at most 49.5 mW); `--release` FAIL on the goal | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at the head; `make eco-base-check` compares the rebuilt GDS with `signoff/base_2_0.digest` |
+| 2.0 | 0x5754_4F03 | @@RELCOMMIT@@ | run release-9 (clean clone of 7122b80, moved on to e76407e at the route stage) | SIGNOFF OPEN: every check but the power goal (51.03 mW against at most 49.5 mW) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at the head; `make eco-base-check` compares the rebuilt GDS with `signoff/base_2_0.digest` |
+| 2.0, first layout (replaced) | 0x5754_4F03 | 258414c | run release-8 (clean clone of 4670a0a) | SIGNOFF OPEN on power (51.32 mW); its `STATUS` reads idle two core cycles early at each frame's end, so it is not to be used | `git checkout 258414c`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` |
 
 Each release's own section of the README at its commit gives its figures
 and open items, and `runs/release_4.rst`, `runs/release_5.rst`,
-`runs/release_6.rst` and `runs/release_8.rst` keep their records at the
-head. Run release-7 (commit c327aac) built the same tree with
+`runs/release_6.rst`, `runs/release_8.rst` and `runs/release_9.rst` keep
+their records at the head. Run release-7 (commit c327aac) built the same tree with
 the older SRAM clock window and is kept as the carried trial
 (`runs/release_8.rst`).
 
@@ -171,7 +187,10 @@ mutants check in run release-5, and over the window the registers drew
 
 Release 2.0's RTL is release 1.2's patched RTL, the change request of
 `CTRL.DED_STOP`, with the revision byte of `ID` at 0x03
-(`runs/source_2_0.diff`).
+(`runs/source_2_0.diff`), and the `STATUS` mend of commit 20cd848: the mix
+buses' accumulate cycle of a tick's last voice is in `FRAME_ACTIVE`, and the
+cycle of `dump_valid` in `DECIMATOR_ACTIVE`, which a failing bench test
+(`status_idle`) asked for.
 
 ## Layout of the repository
 
@@ -220,7 +239,8 @@ the project's own checks (`make checks`), the read-back of the views
 (`make check-views`), the tables of the integration notes, the unit bench
 with its faults and the SRAM access count (`make sram-power`). From a clean
 checkout it took 153 minutes in run release-8 beside other runs, of which
-the DRC deck took 55.
+the DRC deck took 55; in run release-9 the route stage and everything after
+it took 215 minutes, of which the DRC deck took 90.
 OpenROAD runs with `THREADS` threads (8 unless set, the count of release
 1.1), and a stage reruns only when the content of its inputs changes.
 
