@@ -26,7 +26,7 @@ with a flip-flop of every clock domain at the west and east ends. Its
 `STATUS` bits cover every cycle of a frame's work: `FRAME_ACTIVE` includes
 the mix buses' accumulate of a frame's last voice and `DECIMATOR_ACTIVE`
 the cycle of the dump that wakes the decimator (commit 20cd848).
-**Release 2.0 is declared at commit @@RELCOMMIT@@** with its power goal
+**Release 2.0 is declared at commit 54e194f** with its power goal
 open. Its figures come from run release-9: `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` on a clean clone of commit 7122b80 beside the
 locked limits, with an empty home directory, which stopped in the route
@@ -143,7 +143,7 @@ Open:
 | 1.0 | 0x5754_4F01 | 72737dd | run release-4 (clean clone of 72594db) | SIGNOFF PASS under the limits of its time; under the present limits its power reads 58.25 mW over the workload's frames (run r10) | `git checkout 72737dd`, then `make signoff` (4 threads by default; run r10 repeated release-4) |
 | 1.1 | 0x5754_4F01 | 66d1667 | run release-5 (clean clone of 1f29c09); repeated by run base-1 | SIGNOFF OPEN: every check but the power goal (53.95 mW against at most 49.5 mW) | `git checkout 66d1667`, then `make signoff THREADS=8`; its GDS is the one that release 1.2's digest describes |
 | 1.2 | 0x5754_4F02 | b61923f | run release-6 (clean clone of 577c1ad) | SIGNOFF PASS in its own configuration (metal-only change on 1.1's base layers); 1.1's configuration OPEN on power | `git checkout b61923f`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record`: rebuilds 1.1, checks its GDS against `signoff/base_1_1.digest`, applies the patches of `eco/` to a copy, runs the change and both sign-off configurations (188 minutes for a whole run of that commit on another machine) |
-| 2.0 | 0x5754_4F03 | @@RELCOMMIT@@ | run release-9 (clean clone of 7122b80, moved on to e76407e at the route stage) | SIGNOFF OPEN: every check but the power goal (51.03 mW against at most 49.5 mW) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at the head; `make eco-base-check` compares the rebuilt GDS with `signoff/base_2_0.digest` |
+| 2.0 | 0x5754_4F03 | 54e194f | run release-9 (clean clone of 7122b80, moved on to e76407e at the route stage) | SIGNOFF OPEN: every check but the power goal (51.03 mW against at most 49.5 mW) | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at the head; `make eco-base-check` compares the rebuilt GDS with `signoff/base_2_0.digest` |
 | 2.0, first layout (replaced) | 0x5754_4F03 | 258414c | run release-8 (clean clone of 4670a0a) | SIGNOFF OPEN on power (51.32 mW); its `STATUS` reads idle two core cycles early at each frame's end, so it is not to be used | `git checkout 258414c`, then `make signoff THREADS=8 SIGNOFF_FLAGS=--record` |
 
 Each release's own section of the README at its commit gives its figures
@@ -225,9 +225,10 @@ the four-state reset simulation (`make check-reset`), a scan shift through
 every chain of the placed netlist (`make check-scan`), `signoff run --early`
 on the placed database, the floorplan, spare-cell and scan check
 (`make check-floorplan`) and its fail test on a far register and a wrongly
-clocked spare flop (`make check-floorplan-spare-test`). It took 16
-minutes (15 passed, 0 failed) on a clean clone of commit f785ae7
-under `env -i` with no home directory, beside other runs.
+clocked spare flop (`make check-floorplan-spare-test`). It took 32
+minutes (15 passed, 0 failed) on a clean clone of commit 5d06b18
+under `env -i` with no home directory, beside run release-9; the commits
+after it change records, documents and the base digest only.
 
 `make` builds the data cases, the netlist, the layout through the ECO stage,
 fill and GDS (`build/final/`) and the hand-off views (`build/views/`). The
