@@ -10,14 +10,8 @@ registers are described in *Dockage-WTO interface* and the behaviour in
 
 Release 2.0's layout is that of run release-9, which carries the ``STATUS``
 mend; the sign-off command passed every check on it but the power goal
-(see *Known limits*). Run release-8 was release 2.0's first layout, from
-the same flow, tree and outline without the mend, and is replaced. The
-sections *Release 2.0*, *Known limits* and *Test* give release-9's figures.
-The tables of pins, supplies, IR drop, insertion delays, port budgets,
-read-back slacks, model comparison and spare positions are still those of
-run release-8: ``make integration-tables`` and ``make check-views`` ran on
-release-9 within its sign-off and passed, but their output was not yet
-copied here. Tables that a script wrote name the script.
+(see *Known limits*). The tables and figures of release 2.0 in these notes
+are from run release-9. Tables that a script wrote name the script.
 
 Release 2.0
 -----------
@@ -34,20 +28,18 @@ view must be taken again from this release. The outline, pins, supplies,
 clocks, modes and timing budgets at the ports are those of release 1.1.
 For the chip three things change:
 
-* The clock trees are built from weaker cells, and the insertion delay of
-  ``core_clk`` grew by about 0.7 ns, that of ``hclk`` and ``aud_clk`` by
-  about 0.15 ns (run release-8, see *Clocks*; in run release-9 the
-  ``core_clk`` sinks lie from 3.788 to 4.245 ns at slow, late). The port budgets follow the new trees, and
-  the timing models and SDC views carry them.
+* The clock trees are built from weaker cells. At slow, the mean insertion
+  delay of ``core_clk`` grew by 0.37 ns, that of ``hclk`` by 0.17 ns and
+  that of ``aud_clk`` by 0.10 ns (see *Clocks*). The port budgets follow
+  the new trees, and the timing models and SDC views carry them.
 * The power over the workload's frames fell from 53.95 mW to 51.03 mW at
-  sign-off (run release-9; 51.32 mW in run release-8).
+  sign-off.
 * Spare groups were added at the west and east ends, each with a spare
   flip-flop of ``hclk`` or ``aud_clk`` as well as one of ``core_clk``:
-  four groups (two west, two east) in run release-9, placed until every
-  register of the AHB slave, the configuration read return and the output
-  buffer is within 150 um of a flop of its domain (five in run release-8,
-  whose positions *Spare cells* gives). The scan chains hold 4,832
-  flip-flops.
+  four groups, two west and two east, placed until every register of the
+  AHB slave, the configuration read return and the output buffer is within
+  150 um of a flop of its domain (see *Spare cells*). The scan chains hold
+  4,832 flip-flops.
 
 SRAM power for the chip's budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -59,7 +51,7 @@ enable, so the command counts the square of the access rate where the
 macros spend energy at the rate itself. The project's own count
 (``make sram-power``, ``scripts/sram_power.py``) takes every access of
 every macro port from the workload run over the same window and weighs it
-by the typical Liberty energy of its kind. Release 2.0 (run release-8),
+by the typical Liberty energy of its kind. Release 2.0 (run release-9),
 its baseline (run base-2) and release 1.2 (run release-6) give the same
 figures:
 
@@ -78,7 +70,7 @@ all eight                              35.40      24.26        -11.14 mW
 
 The chip's power budget must therefore use the sum of the block's sign-off
 figure and the difference, about 62.2 mW for release 2.0 over the workload
-frames (51.32 mW + 11.14 mW) at the typical corner, and about 65.1 mW for
+frames (51.03 mW + 11.14 mW) at the typical corner, and about 65.1 mW for
 release 1.2 (53.95 mW + 11.14 mW). The IR-drop figures
 below were computed by the sign-off command at its own power and are low by
 the same share of the SRAM current. The power goal of the block stays on
@@ -214,7 +206,7 @@ Metal3 shape at the edge, on a 2.52 um pitch, centred on the logic channel
 between the SRAM rows.
 
 The table below was written by ``scripts/views_pins.tcl`` from the final
-database of release-8. Positions are pin centres, measured along the edge
+database of release-9. Positions are pin centres, measured along the edge
 from the south-west corner.
 
 ====  ==================  =========  ======  =====  =========  =======  ===========
@@ -263,7 +255,7 @@ corner and 1.32 V at the fast one). The SRAM arrays (``VDDARRAY!``) are on
 VDD. The block's supply pins are its TopMetal1 stripes, which run north to
 south over the whole core, and the TopMetal1 sides of its ring. The chip
 connects its TopMetal2 straps to them with TopVia2. The table below was
-written by ``scripts/views_pins.tcl`` from the final database of release-8.
+written by ``scripts/views_pins.tcl`` from the final database of release-9.
 
 ===  =========  ==========  ======  ==========  ===========  =========  ===========  =========
 net  layer      width (um)  shapes  pitch (um)  x from (um)  x to (um)  y from (um)  y to (um)
@@ -277,9 +269,9 @@ VSS  TopMetal1  5.00        2       -           13.16        4168.60    15.68   
 The 4 um rows are the stripes, with VDD and VSS alternating every 25.2 um.
 The 5 um rows are the west and east sides of the ring.
 
-The rows hold 74,592 decap cells (70,616 ``sg13g2_decap_8`` and 3,976
-``sg13g2_decap_4``), 2,575 pF between VDD and VSS, counted on the final
-database of release-8 by ``make check-decap``. Each cell's capacitance
+The rows hold 75,427 decap cells (71,364 ``sg13g2_decap_8`` and 4,063
+``sg13g2_decap_4``), 2,603 pF between VDD and VSS, counted on the final
+database of release-9 by ``make check-decap``. Each cell's capacitance
 (35.46 fF and 17.92 fF) is from an AC analysis of the kit's SPICE models at
 the typical corner, 1.2 V and 27 C, since the Liberty files give decap
 cells none. Half of the free sites were left empty for the hold cells of a
@@ -288,7 +280,7 @@ later ECO, and they hold fill.
 TopMetal2
 ~~~~~~~~~
 
-The block contains no TopMetal2 (release-8, ``make check-gds``), so
+The block contains no TopMetal2 (release-9, ``make check-gds``), so
 TopMetal2 over the whole block belongs to the chip. The chip's straps there
 are subject to the kit's rule TM2.bR like every other TopMetal2 line: 5 um
 between TopMetal2 lines where one is wider than 5 um and they run side by
@@ -301,20 +293,20 @@ The static drop limit is 3% per rail. The drops of the chip's grid and of
 the block's grid add, so the limit is shared between them.
 
 =====  =====================================  ==================================
-level  drop measured                          release-8
+level  drop measured                          release-9
 =====  =====================================  ==================================
-block  from its TopMetal1 pins to the cells   VDD 0.047%, VSS 0.030% at 51.32 mW
+block  from its TopMetal1 pins to the cells   VDD 0.032%, VSS 0.030% at 51.03 mW
 chip   from the pads to the block's pins      not measured by the block
 =====  =====================================  ==================================
 
 The block's figures are from its sign-off at the power of the sustained
-workload's frames at the typical corner (51.32 mW, about 43 mA at 1.2 V),
+workload's frames at the typical corner (51.03 mW, about 43 mA at 1.2 V),
 taken from the bench's ``workload_from_ns`` to its ``workload_to_ns``.
 Release 1.0's notes gave 39.65 mW with 0.027% and 0.034%. Those were
 averaged over the whole bench run, reset and table loading included; over
 the frames alone release 1.0 draws 58.25 mW, with 0.031% on VDD and 0.035%
 on VSS (run r10, a clean rebuild of release 1.0), and release 1.1 53.95 mW
-with 0.028% and 0.030% (run release-5). With release-8's figures, 2.953%
+with 0.028% and 0.030% (run release-5). With release-9's figures, 2.968%
 on VDD and 2.970% on VSS of a 3% limit remain for the chip's grid up to the
 block's pins. The block's sign-off checks 3% of its own, which is
 the whole limit. When the chip gives the block a smaller share, that
@@ -327,7 +319,7 @@ The three clocks (``core_clk`` 100 MHz, ``hclk`` 50 MHz and ``aud_clk``
 12.288 MHz) are asynchronous to each other. Each enters at its own pin and
 has its own tree in the block, rooted at that pin. The table below was
 written by ``scripts/views_latency.tcl`` from the final database of
-release-8 with the view parasitics and the functional constraints. It gives
+release-9 with the view parasitics and the functional constraints. It gives
 the arrival of the rising edge at the clock pins of the registers and SRAMs
 (clock gates are part of the tree), from an ideal edge at the block's pin.
 The first three columns are without the derate and serve the balancing of
@@ -338,17 +330,17 @@ arcs carry the derate (see *Timing models*).
 ============  ======  =====  ========  =========  ========  ================  ================
 clock         corner  sinks  min (ns)  mean (ns)  max (ns)  min derated (ns)  max derated (ns)
 ============  ======  =====  ========  =========  ========  ================  ================
-``core_clk``  slow    4524   3.614     3.842      4.091     3.434             4.541
-``core_clk``  fast    4524   1.473     1.577      1.667     1.399             1.846
-``hclk``      slow    262    0.832     0.886      0.944     0.791             1.050
-``hclk``      fast    262    0.342     0.366      0.392     0.325             0.436
-``aud_clk``   slow    57     0.707     0.740      0.786     0.671             0.873
-``aud_clk``   fast    57     0.295     0.314      0.329     0.280             0.365
+``core_clk``  slow    4523   3.325     3.519      3.770     3.159             4.188
+``core_clk``  fast    4523   1.358     1.451      1.528     1.290             1.693
+``hclk``      slow    262    0.841     0.893      0.947     0.799             1.053
+``hclk``      fast    262    0.348     0.370      0.396     0.331             0.440
+``aud_clk``   slow    56     0.672     0.703      0.723     0.638             0.804
+``aud_clk``   fast    56     0.276     0.297      0.313     0.262             0.348
 ============  ======  =====  ========  =========  ========  ================  ================
 
 Release 1.1 (run release-5) gave a mean of 3.147 ns for ``core_clk``, 0.724 ns
 for ``hclk`` and 0.608 ns for ``aud_clk`` at slow. The trees of release 2.0,
-built from weaker cells, are 0.70 ns, 0.16 ns and 0.13 ns later.
+built from weaker cells, are 0.372 ns, 0.169 ns and 0.095 ns later.
 
 To balance a chip register that exchanges data with the block, the chip's
 tree should reach that register about the mean insertion delay after it
@@ -409,7 +401,7 @@ Reading the views back
 
 ``make check-views`` reads the abstract and the timing models in OpenROAD,
 and each mode's constraints in OpenSTA on the netlist and the parasitics at
-both corners. It fails on a warning or error in any session. On release-8
+both corners. It fails on a warning or error in any session. On release-9
 the pins of the LEF, of the models and of the netlist agreed by name and
 direction (149 signal pins, VDD and VSS as supplies), and the LEF size
 matched the die.
@@ -417,20 +409,17 @@ matched the die.
 =====  ======  ========================  ==================  =================
 mode   corner  unconstrained endpoints   worst setup (ns)    worst hold (ns)
 =====  ======  ========================  ==================  =================
-func   slow    0                         +0.588              +0.146
-func   fast    0                         +6.153              +0.019
-shift  slow    0                         +2.335              +0.146
-shift  fast    0                         +7.141              +0.019
+func   slow    0                         +0.571              +0.144
+func   fast    0                         +6.161              +0.034
+shift  slow    0                         +2.020              +0.144
+shift  fast    0                         +7.028              +0.034
 =====  ======  ========================  ==================  =================
 
 These slacks are those of the views in OpenSTA. The sign-off command gave
-+0.620 ns setup in the functional mode and +0.043 ns hold at fast for the
-same layout, so the views are the more pessimistic by up to 0.03 ns. The
-cause of the difference was not analysed. On release-1, OpenSTA also
-reported one fanout of 9 against the limit of 8, at ``place18531/X``,
-because it counts the antenna diodes on that net, which the sign-off
-command counts as capacitance only. Run r10, a rebuild of release 1.0, gave
-+0.595 and +0.046 ns in the functional mode.
++0.681 ns setup in the functional mode, +2.118 ns in the shift mode, and
++0.181 ns hold at slow and +0.050 ns at fast for the same layout, so the
+views are the more pessimistic by up to 0.11 ns. The cause of the
+difference was not analysed.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -501,8 +490,8 @@ chip. The load axis contains the constraints' 10 and 20 fF, and the output
 pins have no capacitance of their own, because their tables already contain
 the block's net. Measured without the derate and with sharp edges, the same
 arcs reproduce ``write_timing_model``'s setup, hold and clock-tree arcs
-within 2 ps, and the session stops when they do not (on run r10 they agreed
-within 0.01 ps).
+within 2 ps, and the session stops when they do not (on run release-9 they
+agreed within 0.01 ps).
 
 ``make check-views`` compares every arc of the eight models with flat timing
 in OpenSTA sessions of its own. The flat timing uses the netlist, the
@@ -514,20 +503,20 @@ an arc favours the chip by more than 5 ps. Such an arc has a smaller setup
 or hold requirement, an earlier latest or later earliest output, or a later
 latest or earlier earliest insertion delay than the flat timing. Pessimism
 passes, and the worst of it is reported. The table below was written by
-``scripts/views_compare.py`` for run r10 (rebuild of release 1.0).
+``scripts/views_compare.py`` for run release-9.
 
 ================  ====  ===================  =========================  ====================  ==========================
 model             arcs  worst optimism (ns)  at                         worst pessimism (ns)  at
 ================  ====  ===================  =========================  ====================  ==========================
-func slow early   437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``hresetn`` setup rise
-func slow late    437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``hresetn`` setup rise
+func slow early   437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
+func slow late    437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
 func fast early   437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
 func fast late    437   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
 shift slow early  440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
 shift slow late   440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
 shift fast early  440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
 shift fast late   440   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_clk`` clock max fall
-func slow chip    571   +0.000               ``scan_in[9]`` setup rise  0.000                 ``hresetn`` setup rise
+func slow chip    571   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_ready`` hold fall
 func fast chip    571   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_ready`` hold fall
 shift slow chip   574   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_ready`` hold fall
 shift fast chip   574   +0.000               ``scan_in[9]`` setup rise  0.000                 ``aud_ready`` hold fall
@@ -542,11 +531,12 @@ these rounding differences fell.
 with one table changed, as ``tests/cases/views_optimistic.txt`` lists, against
 the flat timing of the last ``make check-views``. It passes when each change
 of 6 ps in the chip's favour fails the comparison on exactly that arc, and a
-change of 4 ps passes. On run r10 all six cases gave the expected result.
-One of them moves the latest rise of ``hrdata[0]`` in the slow late
-functional model 6 ps earlier, and the comparison then failed with
-``FAIL func slow late: output max rise of hrdata[0] to hclk favours the chip
-by 0.0060 ns (model 1.80158, flat 1.80758)``.
+change of 4 ps passes. On the views and flat timing of run release-9 all
+six cases gave the expected result. One of them moves the latest rise of
+``hrdata[0]`` in the slow late functional model 6 ps earlier, and the
+comparison then failed with ``FAIL func slow late: output max rise of
+hrdata[0] to hclk favours the chip by 0.0060 ns (model 1.81620, flat
+1.82220)``.
 
 Where the chip reads the models as shown, it need hold back no margin for
 them beyond the comparison's 5 ps. Where its edges at the block's pins are
@@ -581,15 +571,15 @@ every SRAM while the block is stopped (``CTRL.STOP``).
 Spare cells
 -----------
 
-The block carries 49 groups of spare cells, so that a later change of a gate
+The block carries 48 groups of spare cells, so that a later change of a gate
 or a register can be made on Metal1 to Metal5 and the vias alone. Release
 1.1 placed 44 of them in the channel between the table SRAM row and the
 south row, which the placement script finds from the macros and their
 keep-outs (491.5 to 3689.9 um in x, up to 670.4 um in y, down to the south
 keep-outs or to the core edge in the pocket between ``u_param_hi`` and
-``u_delay``). Release 2.0 adds five groups at the ends: two at the west end
+``u_delay``). Release 2.0 adds four groups at the ends: two at the west end
 beside the AHB slave and the configuration unit's read return
-(``engine_rdata``, ``read_data``, ``read_acknowledge``), and three at the
+(``engine_rdata``, ``read_data``, ``read_acknowledge``), and two at the
 east end beside the output buffer.
 
 Every group contains the same gates, side by side in one row:
@@ -631,8 +621,8 @@ stitched into its domain's chain like any other flip-flop, but never as the
 last one, and it is not dont_touch, because the tree builder stops on a
 dont_touch sink. A change that uses it keeps ``SCD``, ``SCE`` and the
 ``Q`` to the next flip-flop of the chain, and reconnects ``D``, ``RESET_B``
-and further loads of ``Q``. With the spares the ten chains hold 4,834
-flip-flops in release-8, all of which shift in ``make check-scan``.
+and further loads of ``Q``. With the 52 spare flip-flops the ten chains
+hold 4,832 flip-flops, all of which shift in ``make check-scan``.
 
 The groups stand in two staggered rows, one along the table row's keep-outs
 and one along the south keep-outs, each 123.0 um from its edge, with 168.3 um
@@ -643,77 +633,75 @@ pocket and the shelf over ``u_delay`` still leave a channel point beyond
 150 um, the script adds a group at that point, moved inwards. Once
 legalized, every channel point lies within 160 um of a group's centre, which
 ``make check-floorplan`` holds together with the groups' cells and ties, and
-the flip-flops' clock, state, reset and chains. Release-8 reached 155.6 um.
+the flip-flops' clock, state, reset and chains. On the placement and
+final databases of release-9 every channel point lay within 154.6 um.
 The end groups bring every register of the AHB slave, the configuration
 read return and the output buffer within 150 um of a flip-flop of its own
-domain (148.6 um at worst, ``u_outbuf.release_toggle[1]``), which the same
+domain (140.4 um at worst, ``u_outbuf.word[17].value[2]``), which the same
 check holds at 160 um.
 
 The table was written by ``scripts/spare_list.tcl`` (``ODB=... openroad
 -no_init -exit scripts/spare_list.tcl``) from the final database of
-release-8. The place counts the flip-flops from ``scan_in``, and x and y
+release-9. The place counts the flip-flops from ``scan_in``, and x and y
 give the flip-flop's lower left corner. The reset column names the
-flip-flop's reset net, or the group's tie-high cell. Repair sized
-``spare_46_flop_aud_clk`` up to ``sg13g2_sdfrbpq_2``, since the next
-flip-flop of chain 9 stood at the west end when the chain was stitched.
+flip-flop's reset net, or the group's tie-high cell. Every spare
+flip-flop is ``sg13g2_sdfrbpq_1``.
 
 =====  =========  =========  ============  ================  =====  ============
 group  x (um)     y (um)     domain        reset             chain  place
 =====  =========  =========  ============  ================  =====  ============
-00        525.12     412.02  ``core_clk``  ``sg13g2_tiehi``  3      25 of 564
+00        525.12     412.02  ``core_clk``  ``sg13g2_tiehi``  3      13 of 564
 01        549.12     275.94  ``core_clk``  ``sg13g2_tiehi``  1      1 of 564
 02        571.68     548.10  ``core_clk``  ``sg13g2_tiehi``  6      563 of 564
-03        654.24     279.72  ``core_clk``  ``sg13g2_tiehi``  1      11 of 564
-04        740.16     544.32  ``core_clk``  ``sg13g2_tiehi``  6      543 of 564
-05        824.16     275.94  ``core_clk``  ``sg13g2_tiehi``  1      40 of 564
-06        908.64     548.10  ``core_clk``  ``sg13g2_tiehi``  6      532 of 564
-07        989.76     275.94  ``core_clk``  ``sg13g2_tiehi``  1      64 of 564
-08       1076.64     551.88  ``core_clk``  ``sg13g2_tiehi``  6      502 of 564
-09       1161.12     275.94  ``core_clk``  ``sg13g2_tiehi``  1      95 of 564
-10       1245.12     551.88  ``core_clk``  ``sg13g2_tiehi``  6      483 of 564
-11       1257.60     223.02  ``core_clk``  ``sg13g2_tiehi``  0      67 of 565
-12       1329.60     291.06  ``core_clk``  ``sg13g2_tiehi``  1      109 of 564
-13       1412.64     548.10  ``core_clk``  ``sg13g2_tiehi``  6      456 of 564
-14       1497.60     291.06  ``core_clk``  ``sg13g2_tiehi``  1      110 of 564
-15       1582.08     548.10  ``core_clk``  ``sg13g2_tiehi``  6      438 of 564
-16       1666.08     291.06  ``core_clk``  ``sg13g2_tiehi``  1      114 of 564
-17       1750.08     548.10  ``core_clk``  ``sg13g2_tiehi``  6      434 of 564
-18       1834.56     291.06  ``core_clk``  ``sg13g2_tiehi``  1      115 of 564
-19       1918.56     548.10  ``core_clk``  ``sg13g2_tiehi``  6      412 of 564
-20       2002.56     291.06  ``core_clk``  ``sg13g2_tiehi``  1      133 of 564
-21       2067.84     226.80  ``core_clk``  ``sg13g2_tiehi``  0      157 of 565
-22       2087.04     548.10  ``core_clk``  ``sg13g2_tiehi``  6      394 of 564
-23       2171.04     275.94  ``core_clk``  ``sg13g2_tiehi``  1      160 of 564
-24       2255.04     548.10  ``core_clk``  ``sg13g2_tiehi``  6      392 of 564
-25       2339.52     279.72  ``core_clk``  ``sg13g2_tiehi``  1      172 of 564
-26       2423.52     548.10  ``core_clk``  ``sg13g2_tiehi``  6      376 of 564
-27       2507.52     275.94  ``core_clk``  ``sg13g2_tiehi``  1      194 of 564
-28       2592.00     548.10  ``core_clk``  ``sg13g2_tiehi``  6      354 of 564
-29       2676.00     275.94  ``core_clk``  ``sg13g2_tiehi``  1      212 of 564
-30       2760.00     544.32  ``core_clk``  ``sg13g2_tiehi``  6      339 of 564
-31       2844.48     154.98  ``core_clk``  ``sg13g2_tiehi``  0      335 of 565
-32       2907.84     347.76  ``core_clk``  ``sg13g2_tiehi``  2      239 of 565
-33       2928.48     548.10  ``core_clk``  ``sg13g2_tiehi``  6      335 of 564
-34       3012.96     147.42  ``core_clk``  ``sg13g2_tiehi``  0      293 of 565
-35       3096.96     548.10  ``core_clk``  ``sg13g2_tiehi``  6      334 of 564
-36       3167.52     347.76  ``core_clk``  ``sg13g2_tiehi``  2      250 of 565
+03        656.16     275.94  ``core_clk``  ``sg13g2_tiehi``  1      11 of 564
+04        740.16     548.10  ``core_clk``  ``sg13g2_tiehi``  6      553 of 564
+05        824.16     275.94  ``core_clk``  ``sg13g2_tiehi``  1      25 of 564
+06        908.64     551.88  ``core_clk``  ``sg13g2_tiehi``  6      543 of 564
+07        992.64     275.94  ``core_clk``  ``sg13g2_tiehi``  1      46 of 564
+08       1076.64     548.10  ``core_clk``  ``sg13g2_tiehi``  6      504 of 564
+09       1161.12     279.72  ``core_clk``  ``sg13g2_tiehi``  1      81 of 564
+10       1245.12     548.10  ``core_clk``  ``sg13g2_tiehi``  6      486 of 564
+11       1257.60     226.80  ``core_clk``  ``sg13g2_tiehi``  0      85 of 565
+12       1329.60     291.06  ``core_clk``  ``sg13g2_tiehi``  1      97 of 564
+13       1413.60     548.10  ``core_clk``  ``sg13g2_tiehi``  6      458 of 564
+14       1497.60     291.06  ``core_clk``  ``sg13g2_tiehi``  1      98 of 564
+15       1582.08     548.10  ``core_clk``  ``sg13g2_tiehi``  6      443 of 564
+16       1666.08     291.06  ``core_clk``  ``sg13g2_tiehi``  1      102 of 564
+17       1750.08     548.10  ``core_clk``  ``sg13g2_tiehi``  6      435 of 564
+18       1834.56     291.06  ``core_clk``  ``sg13g2_tiehi``  1      103 of 564
+19       1918.56     548.10  ``core_clk``  ``sg13g2_tiehi``  6      415 of 564
+20       2002.56     291.06  ``core_clk``  ``sg13g2_tiehi``  1      123 of 564
+21       2067.84     226.80  ``core_clk``  ``sg13g2_tiehi``  0      169 of 565
+22       2087.04     548.10  ``core_clk``  ``sg13g2_tiehi``  6      398 of 564
+23       2171.04     275.94  ``core_clk``  ``sg13g2_tiehi``  1      141 of 564
+24       2255.04     548.10  ``core_clk``  ``sg13g2_tiehi``  6      388 of 564
+25       2339.52     275.94  ``core_clk``  ``sg13g2_tiehi``  1      151 of 564
+26       2423.52     544.32  ``core_clk``  ``sg13g2_tiehi``  6      372 of 564
+27       2507.52     275.94  ``core_clk``  ``sg13g2_tiehi``  1      176 of 564
+28       2592.00     544.32  ``core_clk``  ``sg13g2_tiehi``  6      359 of 564
+29       2676.00     279.72  ``core_clk``  ``sg13g2_tiehi``  1      218 of 564
+30       2760.00     548.10  ``core_clk``  ``sg13g2_tiehi``  6      345 of 564
+31       2844.48     154.98  ``core_clk``  ``sg13g2_tiehi``  0      326 of 565
+32       2907.84     347.76  ``core_clk``  ``sg13g2_tiehi``  2      303 of 564
+33       2928.48     548.10  ``core_clk``  ``sg13g2_tiehi``  6      336 of 564
+34       3012.96     147.42  ``core_clk``  ``sg13g2_tiehi``  0      290 of 565
+35       3096.96     548.10  ``core_clk``  ``sg13g2_tiehi``  6      335 of 564
+36       3167.52     347.76  ``core_clk``  ``sg13g2_tiehi``  2      289 of 564
 37       3180.96     147.42  ``core_clk``  ``sg13g2_tiehi``  0      283 of 565
-38       3265.44     548.10  ``core_clk``  ``sg13g2_tiehi``  6      323 of 564
-39       3349.44     491.40  ``core_clk``  ``sg13g2_tiehi``  5      340 of 565
-40       3433.44     548.10  ``core_clk``  ``sg13g2_tiehi``  6      320 of 564
-41       3517.92     491.40  ``core_clk``  ``sg13g2_tiehi``  5      326 of 565
-42       3601.92     548.10  ``core_clk``  ``sg13g2_tiehi``  6      300 of 564
-43       3627.36     491.40  ``core_clk``  ``sg13g2_tiehi``  5      310 of 565
-44        125.76     404.46  ``core_clk``  ``core_reset_n``  3      4 of 564
-44        142.56     404.46  ``hclk``      ``hclk_reset_n``  8      203 of 262
-45        240.48     442.26  ``core_clk``  ``core_reset_n``  4      563 of 564
-45        257.28     438.48  ``hclk``      ``hclk_reset_n``  8      160 of 262
-46       3283.20     487.62  ``aud_clk``   ``aud_reset_n``   9      53 of 57
-46       3300.48     487.62  ``core_clk``  ``core_reset_n``  5      344 of 565
-47       3714.24     521.64  ``aud_clk``   ``aud_reset_n``   9      8 of 57
-47       3731.04     525.42  ``core_clk``  ``core_reset_n``  5      276 of 565
-48       3672.00     381.78  ``aud_clk``   ``aud_reset_n``   9      45 of 57
-48       3688.80     374.22  ``core_clk``  ``core_reset_n``  3      300 of 564
+38       3265.44     548.10  ``core_clk``  ``sg13g2_tiehi``  6      321 of 564
+39       3350.88     491.40  ``core_clk``  ``sg13g2_tiehi``  5      333 of 564
+40       3433.44     551.88  ``core_clk``  ``sg13g2_tiehi``  6      312 of 564
+41       3517.92     487.62  ``core_clk``  ``sg13g2_tiehi``  5      315 of 564
+42       3601.92     548.10  ``core_clk``  ``sg13g2_tiehi``  6      295 of 564
+43       3624.48     491.40  ``core_clk``  ``sg13g2_tiehi``  5      301 of 564
+44        130.08     400.68  ``core_clk``  ``core_reset_n``  3      562 of 564
+44        146.88     396.90  ``hclk``      ``hclk_reset_n``  8      205 of 262
+45        249.12     412.02  ``core_clk``  ``core_reset_n``  3      1 of 564
+45        265.92     419.58  ``hclk``      ``hclk_reset_n``  8      152 of 262
+46       3443.04     502.74  ``aud_clk``   ``aud_reset_n``   9      45 of 56
+46       3459.84     510.30  ``core_clk``  ``core_reset_n``  5      254 of 564
+47       3689.76     510.30  ``aud_clk``   ``aud_reset_n``   9      44 of 56
+47       3706.56     510.30  ``core_clk``  ``core_reset_n``  5      279 of 564
 =====  =========  =========  ============  ================  =====  ============
 
 Known limits
@@ -740,13 +728,14 @@ input pins. They are compared with flat timing at the constraints' loads of
 10 and 20 fF, and their other load points come from the same measurement
 without a check. Their output transitions are ``write_timing_model``'s,
 since the derate changes no transition in OpenSTA. In the functional mode
-of run r10, flat timing with every input transition doubled (``core_clk``
-0.25 ns in place of 0.125 ns at slow) gave latest outputs and insertion
-delays up to 52 ps later and hold requirements up to 37 ps larger than the
-models at slow, and 14 ps and 10 ps at fast. Setup arcs stayed pessimistic.
-A chip with slower edges at the block's pins than the sign-off drivers give
-must hold back such a margin, or time the block flat from the netlist, the
-parasitics and the SDC views.
+of run r10 (release 1.0), flat timing with every input transition doubled
+(``core_clk`` 0.25 ns in place of 0.125 ns at slow) gave latest outputs and
+insertion delays up to 52 ps later and hold requirements up to 37 ps larger
+than the models at slow, and 14 ps and 10 ps at fast. Setup arcs stayed
+pessimistic. This comparison was not repeated on release 2.0. A chip with
+slower edges at the block's pins than the sign-off drivers give must hold
+back such a margin, or time the block flat from the netlist, the parasitics
+and the SDC views.
 
 The abstract's obstructions on Metal1 to TopMetal1 cover the signal and
 supply pin shapes as well. They end at the block's edge, and a test chip in
@@ -758,9 +747,13 @@ reached only at their outer edge.
 Figures of a new layout
 -----------------------
 
-The tables of these notes belong to release-8 unless a section names
-another run. From a new final layout,
-``make views integration-tables`` writes the pin, supply and insertion-delay
-tables again, ``make check-views`` the read-back and the comparison with
-flat timing, and ``make check-clock-layers`` the clock-trunk count. The
-IR-drop and equivalence figures come from the sign-off command.
+The tables and figures of release 2.0 in these notes are from run
+release-9; a section that gives another run's figure names it. From a new
+final layout, ``make views integration-tables`` writes the pin, supply and
+insertion-delay tables again, ``make check-views`` the read-back and the
+comparison with flat timing, ``make check-views-test`` the comparison's
+own test, ``make check-clock-layers`` the clock-trunk count,
+``make check-decap`` the decap count, ``make check-floorplan`` the spares'
+reach and ``scripts/spare_list.tcl`` their positions. The IR-drop,
+equivalence and power figures come from the sign-off command, and the SRAM
+access figures from ``make sram-power``.

@@ -77,11 +77,15 @@ The pending text that it printed was the clone's (release-8's figures);
 the head's row carries release-9's and changes no verdict.
 
 ``signoff run signoff/dockage_wto.toml --release -j 8 --out <folder>`` on
-the same build was started at 07:24; when this record was written (08:00)
-it had passed every check it had reached (bench, coverage, mutants,
-gatesim, LVS, IR, RTL and the timing checks among them) and had not ended.
-A release may leave nothing open, so with the power goal open it cannot
-pass.
+the same build was started at 07:24 and ended at 08:01 (2,312 s)::
+
+    FAIL  goals        2 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 6 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL dockage_wto (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+
+Every other check passed (DRC 3 of 3 in 2,299 s). A
+release may leave nothing open, so with the power goal open it fails.
 
 =======================================  ======================================  ==========================
 figure                                   release-9 (release 2.0)                 release-8 (first layout)
@@ -164,6 +168,29 @@ power-compare``) was not run against release-8: release-8's export is not
 on this machine. ``make eco-base-check-test`` and ``mask-report-test`` were
 not run on this GDS. The doubled-edge model comparison of run r10 and the
 abstract's test-chip routing (``make check-abstract``) were not repeated.
-The integration notes' tables from ``make integration-tables`` were not
-copied from this run.
+
+Figures for the integration notes
+---------------------------------
+
+The integration notes take release 2.0's tables and figures from this
+run's build: ``make integration-tables`` (``readback/pins.rst``,
+``readback/latency.rst``), ``make check-views`` (``readback/sdc_*.log``,
+``readback/liberty_vs_flat.rst``, ``views/liberty_*.log``),
+``make check-decap``, ``make check-gds``, ``make check-scan``,
+``make sram-power`` and the sign-off IR and timing reports, all written
+within ``make signoff``. Three project scripts were run afterwards on the
+same build, from the main checkout with ``BUILD_DIR`` on the build and
+nothing written into it:
+
+* ``scripts/check_floorplan.tcl`` on the placement and on the final
+  database: passed on both, 48 groups and 52 flops, 913 registers of
+  ``u_ahb``, the read return of ``u_config`` and ``u_outbuf`` within 160 um
+  (farthest ``u_outbuf.word[17].value[2]`` at 140.4 um), every channel point
+  within 154.6 um of a group; the outputs differ in the utilization line
+  alone (50.57% placed, 52.10% final);
+* ``scripts/spare_list.tcl`` on the final database: 48 groups, 52
+  flip-flops, every one ``sg13g2_sdfrbpq_1``;
+* ``scripts/views_optimistic.tcl tests/cases/views_optimistic.txt`` (the
+  recipe of ``make check-views-test``) on this run's views with a copy of
+  its ``readback`` folder: 6 of 6 cases as expected.
 

@@ -43,9 +43,8 @@ each frame's end and is replaced by this one.
 The sign-off command gave **SIGNOFF OPEN**: 29 checks passed, and the
 goals are open on power alone, at 51.03 mW against at most 49.5 mW
 (`tb/pending`). `signoff run --release` on the same build
-(own output folder) had passed every check it had reached when this was
-written, and had not ended; a release may leave nothing open, so with the
-power goal open it cannot pass. Every own check of `make signoff` passed
+(own output folder, 2,312 s) gave SIGNOFF FAIL: 30 passed, failed: goals,
+since a release may leave nothing open and the power goal is open. Every own check of `make signoff` passed
 (`runs/release_9.rst`).
 
 | item | where | state |
@@ -55,10 +54,10 @@ power goal open it cannot pass. Every own check of `make signoff` passed
 | clock tree from weaker cells | `flow/cts.tcl`, `runs/clock_tree_2_0.rst` | the tree builder's root buffer was the cause of its 898 `buf_8` leaves; root, branches, leaves and delay buffers are `buf_4`, the balancing cells `buf_2`, and tree drivers are strengthened where their slew needs it (11 in run release-9); three trials ranked at global route |
 | power by class and item | `make power-compare`, `runs/release_8.rst` | 51.32 mW against base-2's 53.64 mW: clock buffers 6.63 mW (9.08), hold cells 0.63 mW (0.47), every other class within 0.05 mW |
 | restated budget | `make power-restated`, `runs/power_budget_2_0.rst` | 3.26 mW at most with the new cells and the limits, 4.14 mW needed; no register enable and no clone shows a gain worth its cost |
-| spares at both ends | `flow/place.tcl`, `make check-floorplan`, `make check-floorplan-spare-test` | end groups, each with a flop of `hclk` or `aud_clk` and one of `core_clk`, clocked, chained and reset in their domains, placed until every register of `u_ahb`, the configuration read return and `u_outbuf` is within 150 um of a flop of its domain: five groups in run release-8, four (two west, two east) on release-9's placement, farthest register at 140.4 um (`make check-floorplan` in CI on a clean clone of e76407e, whose placement inputs are release-9's) |
+| spares at both ends | `flow/place.tcl`, `make check-floorplan`, `make check-floorplan-spare-test` | end groups, each with a flop of `hclk` or `aud_clk` and one of `core_clk`, clocked, chained and reset in their domains, placed until every register of `u_ahb`, the configuration read return and `u_outbuf` is within 150 um of a flop of its domain: four groups (two west, two east) in run release-9, farthest register at 140.4 um (`scripts/check_floorplan.tcl` on release-9's placement and final databases; `make check-floorplan` in CI on a clean clone of e76407e, whose placement inputs are release-9's); five groups in run release-8 |
 | SRAM power by access | `make sram-power` | 35.40 mW for the eight macros where the sign-off check gives 24.26 mW (`tb/pending`, row `own:power:sram_access`) |
-| base of the next metal change | `signoff/base_2_0.digest`, `flow/eco.mk` | digest of release-8's GDS per layer with the tool versions and thread count; `make eco-base-check`, `eco-base-check-test` and `mask-report-test` pass on it |
-| hand-off views | `make views`, `make check-views`, `make integration-tables` | regenerated from release-8 and read back: 5,798 arcs within 5 ps of flat timing |
+| base of the next metal change | `signoff/base_2_0.digest`, `flow/eco.mk` | digest of release-9's GDS per layer with the tool versions and thread count; `make eco-base-check` passes on that GDS (34 layers equal); `eco-base-check-test` and `mask-report-test` passed on release-8's GDS and were not run on release-9's |
+| hand-off views | `make views`, `make check-views`, `make integration-tables` | written from release-9's final layout in its sign-off and read back: 5,798 arcs within 5 ps of flat timing; the integration notes' tables and figures are release-9's |
 
 | target | specification | release 2.0 (release-9) | first 2.0 layout (release-8) | source |
 | --- | --- | --- | --- | --- |
@@ -120,10 +119,10 @@ Open:
 * The unit bench of `wto_config` counts in the sign-off command only as an
   extra bench of another top, so it adds nothing to the mutants of
   `dockage_wto` and does not count at a release.
-* The tree's insertion delay grew by about 0.7 ns on `core_clk` (and about
-  0.15 ns on `hclk` and `aud_clk`) in run release-8 against release 1.1;
-  the port budgets follow the tree. The integration notes' latency and
-  other tables are still those of run release-8 (see there).
+* The tree's mean insertion delay at slow grew by 0.37 ns on `core_clk`,
+  0.17 ns on `hclk` and 0.10 ns on `aud_clk` against release 1.1 (run
+  release-9, integration notes, *Clocks*); the port budgets follow the
+  tree.
 * The 44 channel spare flops keep `RESET_B` on their group's tie-high, as
   in release 1.1; only the end groups' flops are on their domains'
   synchronized resets.
