@@ -547,7 +547,8 @@ Test
 ----
 
 Every flip-flop is on one of ten scan chains, 4,832 flip-flops in all,
-the 52 spare flip-flops among them (release-9, ``make check-scan``). Chains stay within one clock domain.
+the 52 spare flip-flops among them (release-9, ``make check-scan``).
+Chains stay within one clock domain.
 
 ======  ============  ===================================
 chains  clock         ports

@@ -224,10 +224,10 @@ the four-state reset simulation (`make check-reset`), a scan shift through
 every chain of the placed netlist (`make check-scan`), `signoff run --early`
 on the placed database, the floorplan, spare-cell and scan check
 (`make check-floorplan`) and its fail test on a far register and a wrongly
-clocked spare flop (`make check-floorplan-spare-test`). It took 32
-minutes (15 passed, 0 failed) on a clean clone of commit 5d06b18
-under `env -i` with no home directory, beside run release-9; the commits
-after it change records, documents and the base digest only.
+clocked spare flop (`make check-floorplan-spare-test`). It took 38
+minutes (15 passed, 0 failed) on a clean clone of commit d84fb3c
+under `env -i` with an empty home directory; the commit after it reflows
+one line of the integration notes and changes this paragraph.
 
 `make` builds the data cases, the netlist, the layout through the ECO stage,
 fill and GDS (`build/final/`) and the hand-off views (`build/views/`). The
